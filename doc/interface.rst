@@ -228,10 +228,12 @@ Segment set n is the four slices' segments n. All four cover the same rounds.
 Set n is sent whole before any beat of set n + 1.
 
 The preferred order, which sustains 64 weights a cycle at 4 bits a weight,
-sends the beats of a set to the slices in turn (0, 1, 2, 3, skipping a slice
-whose segment has ended). Within a segment each header beat comes directly
-before the payload beats that hold the starts of its eight chunks. Any other
-order of beats within a set is legal and decodes correctly, at a lower rate.
+merges the four segments' beats in proportion to their lengths: beat i of a
+segment of n beats takes the position (i + 1/2) / n in the set, and the lower
+slice goes first on a tie. Segments of equal length give the plain turn order
+0, 1, 2, 3. Within a segment each header beat comes directly before the
+payload beats that hold the starts of its eight chunks. Any other order of
+beats within a set is legal and decodes correctly, at a lower rate.
 
 The first beat of a job carries ``w_tuser[1]`` = 1, and no other beat does.
 
@@ -245,7 +247,8 @@ integer. Word w is stored in bank ``w mod 8`` at address ``w div 8``.
 
 The load pointer w starts at 0. It returns to 0 after the word ``K/4 - 1`` has
 been accepted, with K read from the COLS register at that time, and at every
-accepted START. ``a_ready`` is low while a job is running, so a load can never
+accepted START. While COLS does not hold a valid K, the pointer returns to 0
+after word 2,047. ``a_ready`` is low while a job is running, so a load can never
 change the activations of a running job.
 
 Results
@@ -408,10 +411,12 @@ START and holds its value after the job.
 
 Weight beats are accepted whenever the weight distributor's FIFO for the
 beat's slice has room, whether or not a job is running; a beat offered while
-the engine is idle is accepted within 4 cycles. After reset and after every
-abort or error, the distributor discards beats until one with ``w_tuser[1]`` =
-1 arrives, and that beat is kept. A marked beat that arrives while beats are
-being kept is kept too, and begins the next job's stream.
+the engine is idle is accepted within 4 cycles. After reset, and after every
+abort or error that ends a running job, the distributor discards beats until
+one with ``w_tuser[1]`` = 1 arrives, and that beat is kept. A marked beat that
+arrives while beats are being kept is kept too, and begins the next job's
+stream. A rejected START does not start a discard, and beats already held stay
+held for the next START.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -447,12 +452,18 @@ Requests that meet
    * - an error while BUSY
      - handled like ABORT, except that ERROR and CAUSE are set instead of
        ABORTED
+   * - ABORT, or an error, while beats of the next job are already held
+     - those beats are emptied with the rest, and the distributor discards
+       beats until the next one with ``w_tuser[1]`` = 1, so the next job's
+       stream must be sent again from its first beat after BUSY has fallen
 
 Resets
 ------
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous inputs, each synchronized in its
-own clock domain. Each may be asserted alone, at any time.
+own clock domain. Each may be asserted alone, at any time. Each must stay low
+for at least 4 cycles of its own clock, with that clock running, because it is
+sampled synchronously.
 
 Core reset alone (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
