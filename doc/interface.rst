@@ -193,8 +193,9 @@ code of length 1 is 0, and the first code of length L + 1 is
 take successive codes.
 
 A code table is valid when the counts add up to 16 and the code is complete,
-that is ``sum of count[L] * 2^(8 - L)`` equals 256. Every symbol appears once in
-the list, so a valid table decodes every bit pattern.
+that is ``sum of count[L] * 2^(8 - L)`` equals 256, so a valid table decodes
+every bit pattern. The list need not be a permutation: a symbol listed twice
+has two codes, and a symbol left out never occurs.
 
 Chunks
 ~~~~~~
@@ -359,7 +360,10 @@ STATUS
   accepted on the result drain. It is cleared by an accepted START.
 * ERROR is set when a job stops on an error, or when a START is rejected. It is
   cleared by an accepted START. CAUSE holds the reason of the first error
-  since then.
+  since then. When the table and the dimensions are both bad at START, CAUSE
+  is 1. Errors found in the same cycle keep the lowest CAUSE. The cycle in
+  which a stream error is found is free, but it is always before the job's
+  last result beat.
 * ABORTED is set when an ABORT ends a running job, and cleared by an accepted
   START.
 
