@@ -23,34 +23,41 @@ module act_banks (
 );
 
   // LOAD POINTER
-  // Word w goes to bank w mod 8 at address w div 8.
+  // Word w goes to bank w mod 8 at address w div 8. The last word is K/4 - 1
+  // for a valid K and 2,047 otherwise. It is registered, so it follows a COLS
+  // write one cycle late, which no register access can tell apart.
   logic        ready_q;
   logic        accept;
   logic [10:0] pointer;
-  logic [11:0] pointer_plus;
+  logic [10:0] last_word;
+  logic        cols_valid;
 
-  assign a_ready      = ready_q && port_open;
-  assign accept       = a_valid && a_ready;
-  assign pointer_plus = {1'b0, pointer} + 12'd1;
+  assign a_ready    = ready_q && port_open;
+  assign accept     = a_valid && a_ready;
+  assign cols_valid = (cols[4:0] == 5'd0) && (cols != 14'd0) && (cols <= 14'd8192);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q <= 1'b0;
-      pointer <= '0;
+      ready_q   <= 1'b0;
+      pointer   <= '0;
+      last_word <= 11'd2047;
     end else begin
-      ready_q <= !busy_next;
+      ready_q   <= !busy_next;
+      last_word <= cols_valid ? 11'(cols[13:2] - 12'd1) : 11'd2047;
       if (job_start)
         pointer <= '0;
       else if (accept)
-        pointer <= (pointer_plus == cols[13:2]) ? 11'd0 : pointer_plus[10:0];
+        pointer <= (pointer == last_word) ? 11'd0 : pointer + 11'd1;
     end
   end
 
   // LOAD STAGE
+  // Each row of four banks gets its own copy of the write address and data,
+  // so that no net spans both rows.
   logic         load_valid;
   logic [7:0]   load_bank;
-  logic [7:0]   load_addr;
-  logic [127:0] load_data;
+  logic [7:0]   load_addr [2];
+  logic [127:0] load_data [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -62,8 +69,10 @@ module act_banks (
   always_ff @(posedge clk) begin
     if (accept) begin
       load_bank <= 8'b0000_0001 << pointer[2:0];
-      load_addr <= pointer[10:3];
-      load_data <= a_data;
+      for (int row = 0; row < 2; row++) begin
+        load_addr[row] <= pointer[10:3];
+        load_data[row] <= a_data;
+      end
     end
   end
 
@@ -96,8 +105,8 @@ module act_banks (
       .clk   (bank_clk),
       .enable(enable),
       .write (write),
-      .addr  (write ? load_addr : read_addr),
-      .wdata (load_data),
+      .addr  (write ? load_addr[bank / 4] : read_addr),
+      .wdata (load_data[bank / 4]),
       .rdata (rdata)
     );
 

@@ -163,6 +163,7 @@ module gemv_engine (
   logic        busy;
   logic        busy_next;
   logic        start_pulse;
+  logic        stop;
   logic        abort_pulse;
   logic [8:0]  job_rows;
   logic [8:0]  job_groups;
@@ -200,6 +201,7 @@ module gemv_engine (
     .busy            (busy),
     .busy_next       (busy_next),
     .start_pulse     (start_pulse),
+    .stop            (stop),
     .abort_pulse     (abort_pulse),
     .job_rows        (job_rows),
     .job_groups      (job_groups),
@@ -220,6 +222,28 @@ module gemv_engine (
 
   assign idle = idle_q && port_open;
 
+  // FLUSH COPIES
+  // Every unit takes the flush from a register of its own, so that the copies
+  // are placed beside their units and the stop decision crosses the column once.
+  logic flush_stream;
+  logic flush_banks;
+  logic flush_tile;
+  logic flush_drain;
+
+  always_ff @(posedge clk) begin
+    if (!top_rst_n) begin
+      flush_stream <= 1'b0;
+      flush_banks  <= 1'b0;
+      flush_tile   <= 1'b0;
+      flush_drain  <= 1'b0;
+    end else begin
+      flush_stream <= stop;
+      flush_banks  <= stop;
+      flush_tile   <= stop;
+      flush_drain  <= stop;
+    end
+  end
+
   // WEIGHT DISTRIBUTOR
   logic [3:0]   strm_valid;
   logic [3:0]   strm_ready;
@@ -231,7 +255,7 @@ module gemv_engine (
     .clk          (clk),
     .rst_n        (top_rst_n),
     .port_open    (port_open),
-    .flush        (abort_pulse),
+    .flush        (flush_stream),
     .w_tdata      (w_tdata),
     .w_tvalid     (w_tvalid),
     .w_tready     (w_tready),
@@ -265,7 +289,7 @@ module gemv_engine (
     .port_open    (port_open),
     .busy_next    (busy_next),
     .job_start    (start_pulse),
-    .flush        (abort_pulse),
+    .flush        (flush_banks),
     .cols         (cols),
     .a_data       (a_data),
     .a_valid      (a_valid),
@@ -283,7 +307,7 @@ module gemv_engine (
     .clk          (clk),
     .rst_n        (top_rst_n),
     .job_start    (start_pulse),
-    .flush        (abort_pulse),
+    .flush        (flush_tile),
     .job_rows     (job_rows),
     .job_groups   (job_groups),
     .load_pending (load_pending),
@@ -309,7 +333,7 @@ module gemv_engine (
     .rst_n         (top_rst_n),
     .port_open     (port_open),
     .job_start     (start_pulse),
-    .flush         (abort_pulse),
+    .flush         (flush_drain),
     .job_rows      (job_rows),
     .res_valid     (res_valid),
     .res_ready     (res_ready),

@@ -23,6 +23,7 @@ module job_ctrl (
   output logic        busy,
   output logic        busy_next,
   output logic        start_pulse,      // one cycle after the START is accepted
+  output logic        stop,             // the job is stopped in this cycle
   output logic        abort_pulse,      // one cycle after the job is stopped
   output logic [8:0]  job_rows,         // M / 4
   output logic [8:0]  job_groups,       // K / 32
@@ -49,35 +50,48 @@ module job_ctrl (
   localparam logic [2:0] BAD_DIMS  = 3'd2;
 
   // START CHECKS
-  logic [10:0] count_sum;
-  logic [16:0] code_space;
+  // The checks are pipelined over three cycles. Register accesses are many cycles
+  // apart, so they always see the table and dimensions of earlier writes.
+  logic [8:0]  pair_sum [4];
+  logic [15:0] pair_space [4];
+  logic [9:0]  short_sum;
+  logic [9:0]  long_sum;
+  logic [16:0] short_space;
+  logic [16:0] long_space;
+  logic        dims_stage;
+  logic        dims_wait;
+  logic        table_ok;
   logic        dims_ok;
 
   always_ff @(posedge clk) begin
-    logic [10:0] sum;
-    logic [16:0] space;
-    sum   = '0;
-    space = '0;
-    for (int length = 1; length <= 8; length++) begin
-      sum   = sum + 11'(code_count[8*(length-1) +: 8]);
-      space = space + (17'(code_count[8*(length-1) +: 8]) << (8 - length));
+    for (int pair = 0; pair < 4; pair++) begin
+      logic [7:0] shorter;
+      logic [7:0] longer;
+      shorter = code_count[16*pair +: 8];
+      longer  = code_count[16*pair + 8 +: 8];
+      pair_sum[pair]   <= 9'(shorter) + 9'(longer);
+      pair_space[pair] <= 16'((17'(shorter) << (7 - 2*pair)) + (17'(longer) << (6 - 2*pair)));
     end
-    count_sum  <= sum;
-    code_space <= space;
-    dims_ok    <= (rows[5:0] == 6'd0) && (rows != 11'd0) && (rows <= 11'd1024)
-               && (cols[4:0] == 5'd0) && (cols != 14'd0) && (cols <= 14'd8192);
+    short_sum   <= 10'(pair_sum[0]) + 10'(pair_sum[1]);
+    long_sum    <= 10'(pair_sum[2]) + 10'(pair_sum[3]);
+    short_space <= 17'(pair_space[0]) + 17'(pair_space[1]);
+    long_space  <= 17'(pair_space[2]) + 17'(pair_space[3]);
+    table_ok    <= ((11'(short_sum) + 11'(long_sum)) == 11'd16)
+                && ((18'(short_space) + 18'(long_space)) == 18'd256);
+    dims_stage  <= (rows[5:0] == 6'd0) && (rows != 11'd0) && (rows <= 11'd1024)
+                && (cols[4:0] == 5'd0) && (cols != 14'd0) && (cols <= 14'd8192);
+    dims_wait   <= dims_stage;
+    dims_ok     <= dims_wait;
   end
 
   // START is taken one cycle after the write, so that an ABORT in the same write
   // has already ended the running job.
   logic start_wait;
-  logic table_ok;
   logic accept;
   logic reject;
 
-  assign table_ok = (count_sum == 11'd16) && (code_space == 17'd256);
-  assign accept   = start_wait && !busy && table_ok && dims_ok;
-  assign reject   = start_wait && !busy && !(table_ok && dims_ok);
+  assign accept = start_wait && !busy && table_ok && dims_ok;
+  assign reject = start_wait && !busy && !(table_ok && dims_ok);
 
   // STOP AND COMPLETION
   logic [3:0] done_seen;
@@ -87,10 +101,11 @@ module job_ctrl (
   logic       complete;
   logic [2:0] error_cause;
 
+  // Errors found in one cycle report the lowest CAUSE.
   always_comb begin
-    error_cause = stream_cause;
-    for (int slice = 3; slice >= 0; slice--)
-      if (slice_error[slice])
+    error_cause = stream_error ? stream_cause : 3'd7;
+    for (int slice = 0; slice < 4; slice++)
+      if (slice_error[slice] && (slice_cause[3*slice +: 3] < error_cause))
         error_cause = slice_cause[3*slice +: 3];
   end
 
@@ -99,6 +114,7 @@ module job_ctrl (
   assign complete   = busy && !ctrl_abort && !stop_error
                    && (&(done_seen | slice_done)) && (last_seen || drain_last);
 
+  assign stop      = stop_abort || stop_error;
   assign busy_next = accept || (busy && !stop_abort && !stop_error && !complete);
 
   always_ff @(posedge clk) begin
@@ -113,7 +129,7 @@ module job_ctrl (
       start_wait  <= ctrl_start;
       busy        <= busy_next;
       start_pulse <= accept;
-      abort_pulse <= stop_abort || stop_error;
+      abort_pulse <= stop;
       if (accept) begin
         done_seen <= '0;
         last_seen <= 1'b0;
@@ -148,23 +164,31 @@ module job_ctrl (
   assign status_cause  = reject ? (table_ok ? BAD_DIMS : BAD_TABLE) : error_cause;
 
   // MAC CYCLES
-  // The span counts from the first cycle with any slice multiplying, inclusive.
+  // mac_value is the span that a MAC in this cycle gives, counted from the first
+  // cycle with any slice multiplying, inclusive. The count is kept in two halves
+  // with a registered carry, to keep the incrementer short.
   logic        mac_seen;
-  logic [31:0] mac_span;
+  logic        mac_advance;
+  logic [15:0] mac_low;
+  logic [15:0] mac_high;
+  logic        low_full;
 
-  assign mac_value  = mac_seen ? mac_span + 32'd1 : 32'd1;
-  assign mac_update = busy && (|slice_mac);
+  assign mac_update  = busy && (|slice_mac);
+  assign mac_advance = busy && (mac_seen || (|slice_mac));
+  assign mac_value   = {mac_high, mac_low};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || accept) begin
       mac_seen <= 1'b0;
-      mac_span <= '0;
-    end else if (accept) begin
-      mac_seen <= 1'b0;
-      mac_span <= '0;
-    end else if (busy && (mac_seen || (|slice_mac))) begin
+      mac_low  <= 16'd1;
+      mac_high <= '0;
+      low_full <= 1'b0;
+    end else if (mac_advance) begin
       mac_seen <= 1'b1;
-      mac_span <= mac_value;
+      mac_low  <= mac_low + 16'd1;
+      low_full <= (mac_low == 16'hfffe);
+      if (low_full)
+        mac_high <= mac_high + 16'd1;
     end
   end
 

@@ -42,6 +42,7 @@ module result_drain #(
 
   // SLICE FIFOS
   logic [3:0]           has_row;
+  logic [3:0]           head_valid;
   logic [3:0]           pop;
   logic [63:0]          head [4];
   logic [CNT_WIDTH-1:0] count [4];
@@ -51,7 +52,7 @@ module result_drain #(
     logic [63:0]          capture_data;
     logic [63:0]          rows [DEPTH];
     logic [PTR_WIDTH-1:0] write_ptr;
-    logic [PTR_WIDTH-1:0] read_ptr;
+    logic [DEPTH-1:0]     read_select;    // one-hot read pointer
     logic [CNT_WIDTH-1:0] count_next;
     logic                 push;
 
@@ -65,12 +66,12 @@ module result_drain #(
         res_ready[slice]     <= 1'b0;
         capture_valid[slice] <= 1'b0;
         write_ptr            <= '0;
-        read_ptr             <= '0;
+        read_select          <= DEPTH'(1);
         count[slice]         <= '0;
       end else if (flush) begin
         res_ready[slice]     <= 1'b0;
         capture_valid[slice] <= 1'b0;
-        read_ptr             <= write_ptr;
+        read_select          <= DEPTH'(1) << write_ptr;
         count[slice]         <= '0;
       end else begin
         res_ready[slice]     <= !blank && ((32'(count_next) + 32'(res_ready[slice])) < DEPTH);
@@ -78,7 +79,7 @@ module result_drain #(
         if (push)
           write_ptr <= (write_ptr == PTR_WIDTH'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
         if (pop[slice])
-          read_ptr <= (read_ptr == PTR_WIDTH'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+          read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
         count[slice] <= count_next;
       end
     end
@@ -90,8 +91,24 @@ module result_drain #(
         rows[write_ptr] <= capture_data;
     end
 
-    assign head[slice]    = rows[read_ptr];
     assign has_row[slice] = (count[slice] != '0);
+
+    // The head row is registered out of the FIFO, so a row can leave from the
+    // second cycle after it is written, and never in the cycle after a pop.
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        head_valid[slice] <= 1'b0;
+      else
+        head_valid[slice] <= has_row[slice] && !pop[slice] && !flush;
+    end
+
+    always_ff @(posedge clk) begin
+      logic [63:0] selected;
+      selected = '0;
+      for (int entry = 0; entry < DEPTH; entry++)
+        selected = selected | (rows[entry] & {64{read_select[entry]}});
+      head[slice] <= selected;
+    end
   end
 
   // PACKING
@@ -103,7 +120,7 @@ module result_drain #(
   logic         beat_last;
   logic         skid_valid;
 
-  assign emit      = !flush && !skid_valid && (pair ? (has_row[2] && has_row[3]) : (has_row[0] && has_row[1]));
+  assign emit      = !flush && !skid_valid && (pair ? (head_valid[2] && head_valid[3]) : (head_valid[0] && head_valid[1]));
   assign beat_data = pair ? {head[3], head[2]} : {head[1], head[0]};
   assign beat_last = (beat_count == ({job_rows, 1'b0} - 10'd1));
   assign pop       = emit ? (pair ? 4'b1100 : 4'b0011) : 4'b0000;
@@ -127,9 +144,17 @@ module result_drain #(
   logic         skid_last;
   logic         taken;
 
-  assign r_tvalid      = out_valid && port_open;
-  assign taken         = r_tvalid && r_tready;
-  assign last_accepted = taken && r_tlast && !out_stale;
+  assign r_tvalid = out_valid && port_open;
+  assign taken    = r_tvalid && r_tready;
+
+  // The last beat is reported a cycle late, because job control sits at the
+  // far end of the column from the result pins.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      last_accepted <= 1'b0;
+    else
+      last_accepted <= taken && r_tlast && !out_stale;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -39,68 +39,94 @@ module weight_distributor (
   logic [1:0]   held_dest;
   logic         held_header;
   logic         held_first;              // w_tuser[1]: first beat of a job
+  logic         check_last;              // copies for the set checks alone
+  logic         check_header;
 
   assign w_tready = ready_q && port_open;
   assign accept   = w_tvalid && w_tready;
 
-  // A flush acts at the start of its cycle: the held beat is checked against
-  // and pushed into the state as it is after the flush.
+  // A flush acts at the start of its cycle, so the held beat meets the cleared
+  // state. To keep the flush off the long paths, the checks are built twice, on
+  // the registered state and on the cleared state, and the flush only selects.
   logic       discarding;
-  logic       discarding_now;
   logic [2:0] count [4];
-  logic [2:0] count_now [4];
   logic [5:0] header_count [4];
-  logic [5:0] header_now [4];
   logic [7:0] payload_count [4];
-  logic [7:0] payload_now [4];
   logic [3:0] ended;
-  logic [3:0] ended_now;
   logic [5:0] reference;
+  logic [5:0] reference_less;            // reference - 1, kept to spare an adder
   logic       reference_valid;
-  logic       reference_now;
   logic       set_open;
 
-  assign discarding_now = discarding || flush;
-  assign ended_now      = flush ? 4'b0000 : ended;
-  assign reference_now  = reference_valid && !flush;
-
   always_comb begin
-    set_open = (ended_now != 4'b0000);
-    for (int slice = 0; slice < 4; slice++) begin
-      count_now[slice]   = flush ? 3'd0 : count[slice];
-      header_now[slice]  = flush ? 6'd0 : header_count[slice];
-      payload_now[slice] = flush ? 8'd0 : payload_count[slice];
-      if ((header_now[slice] != 6'd0) || (payload_now[slice] != 8'd0))
+    set_open = (ended != 4'b0000);
+    for (int slice = 0; slice < 4; slice++)
+      if ((header_count[slice] != 6'd0) || (payload_count[slice] != 8'd0))
         set_open = 1'b1;
-    end
   end
 
   // SET CHECKS
+  // The checks are formed for every slice from the registers and then selected
+  // by the held beat's slice, which keeps the push decision shallow.
   logic       checked;
   logic [5:0] new_header_count;
+  logic [3:0] slice_order_fault;
+  logic [3:0] slice_set_fault;
+  logic [3:0] room;
   logic       order_fault;
   logic       set_fault;
-  logic       violation;
-  logic       keep;
-  logic       push;
-  logic       leave;
+  logic       run_violation;
+  logic       run_keep;
+  logic       run_push;
   logic       set_complete;
 
-  assign checked          = held_valid && (!discarding_now || held_first);
-  assign new_header_count = header_now[held_dest] + 6'(held_header);
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      logic header_full;
+      logic payload_full;
+      logic header_none;
+      logic reference_equal;
+      logic reference_next;
+      header_full     = (header_count[slice] == 6'd32);
+      payload_full    = (payload_count[slice] == 8'd128);
+      header_none     = (header_count[slice] == 6'd0);
+      reference_equal = (header_count[slice] == reference);
+      reference_next  = (header_count[slice] == reference_less);
+      if (check_header) begin
+        slice_order_fault[slice] = ended[slice] || header_full;
+        slice_set_fault[slice]   = check_last && reference_valid && !reference_next;
+      end else begin
+        slice_order_fault[slice] = ended[slice] || payload_full || (check_last && header_none);
+        slice_set_fault[slice]   = check_last && reference_valid && !reference_equal;
+      end
+      room[slice] = (count[slice] < 3'(DEPTH));
+    end
+  end
 
-  assign order_fault = (held_first && set_open)
-                    || ended_now[held_dest]
-                    || (held_header && (header_now[held_dest] == 6'd32))
-                    || (!held_header && (payload_now[held_dest] == 8'd128))
-                    || (held_last && (new_header_count == 6'd0));
-  assign set_fault   = held_last && reference_now && (new_header_count != reference);
+  assign checked          = held_valid && (!discarding || held_first);
+  assign new_header_count = header_count[held_dest] + 6'(held_header);
+  assign order_fault      = (held_first && set_open) || slice_order_fault[held_dest];
+  assign set_fault        = slice_set_fault[held_dest];
 
-  assign violation    = checked && (order_fault || set_fault);
-  assign keep         = checked && !violation;
-  assign push         = keep && (count_now[held_dest] < 3'(DEPTH));
-  assign leave        = push || (held_valid && !keep);
-  assign set_complete = push && held_last && ((ended_now | (4'b0001 << held_dest)) == 4'b1111);
+  assign run_violation = checked && (order_fault || set_fault);
+  assign run_keep      = checked && !run_violation;
+  assign run_push      = run_keep && room[held_dest];
+  assign set_complete  = check_last && ((ended | (4'b0001 << held_dest)) == 4'b1111);
+
+  // Against the cleared state only a job's first beat is kept, and one that is
+  // a segment's last beat without a header beat is a fault.
+  logic flush_violation;
+  logic flush_push;
+  logic violation;
+  logic push;
+  logic leave;
+
+  assign flush_violation = held_valid && held_first && held_last && !held_header;
+  assign flush_push      = held_valid && held_first && !(held_last && !held_header);
+
+  assign violation = flush ? flush_violation : run_violation;
+  assign push      = flush ? flush_push : run_push;
+  assign leave     = flush ? held_valid : (run_push || (held_valid && !run_keep));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,6 +136,7 @@ module weight_distributor (
       ended           <= '0;
       reference_valid <= 1'b0;
       reference       <= '0;
+      reference_less  <= '0;
       for (int slice = 0; slice < 4; slice++) begin
         header_count[slice]  <= '0;
         payload_count[slice] <= '0;
@@ -119,45 +146,61 @@ module weight_distributor (
         discarding <= 1'b1;
       else if (push && held_first)
         discarding <= 1'b0;
-      else
-        discarding <= discarding_now;
+      else if (flush)
+        discarding <= 1'b1;
 
       // The first fault since the last flush gives the cause.
       if (violation && !(stream_error && !flush)) begin
         stream_error <= 1'b1;
-        stream_cause <= order_fault ? BAD_SEGMENT : UNEQUAL_SET;
+        stream_cause <= (flush || order_fault) ? BAD_SEGMENT : UNEQUAL_SET;
       end else if (flush) begin
         stream_error <= 1'b0;
       end
 
-      ended           <= ended_now;
-      reference_valid <= reference_now;
-      for (int slice = 0; slice < 4; slice++) begin
-        header_count[slice]  <= header_now[slice];
-        payload_count[slice] <= payload_now[slice];
-      end
-
-      if (push) begin
-        if (held_header)
-          header_count[held_dest] <= new_header_count;
-        else
-          payload_count[held_dest] <= payload_now[held_dest] + 8'd1;
-
-        if (set_complete) begin
-          ended           <= '0;
-          reference_valid <= 1'b0;
-          for (int slice = 0; slice < 4; slice++) begin
-            header_count[slice]  <= '0;
-            payload_count[slice] <= '0;
+      if (flush) begin
+        ended           <= '0;
+        reference_valid <= 1'b0;
+        for (int slice = 0; slice < 4; slice++) begin
+          header_count[slice]  <= '0;
+          payload_count[slice] <= '0;
+        end
+        if (flush_push) begin
+          if (held_last) begin
+            ended[held_dest] <= 1'b1;
+            reference_valid  <= 1'b1;
+            reference        <= 6'd1;
+            reference_less   <= 6'd0;
+          end else if (held_header) begin
+            header_count[held_dest] <= 6'd1;
+          end else begin
+            payload_count[held_dest] <= 8'd1;
           end
-        end else if (held_last) begin
-          ended[held_dest]         <= 1'b1;
-          header_count[held_dest]  <= '0;
-          payload_count[held_dest] <= '0;
-          if (!reference_now) begin
-            reference_valid <= 1'b1;
-            reference       <= new_header_count;
+        end
+      end else if (run_push && set_complete) begin
+        ended           <= '0;
+        reference_valid <= 1'b0;
+        for (int slice = 0; slice < 4; slice++) begin
+          header_count[slice]  <= '0;
+          payload_count[slice] <= '0;
+        end
+      end else if (run_push) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          if (held_dest == 2'(slice)) begin
+            if (held_last) begin
+              ended[slice]         <= 1'b1;
+              header_count[slice]  <= '0;
+              payload_count[slice] <= '0;
+            end else if (held_header) begin
+              header_count[slice] <= header_count[slice] + 6'd1;
+            end else begin
+              payload_count[slice] <= payload_count[slice] + 8'd1;
+            end
           end
+        end
+        if (held_last && !reference_valid) begin
+          reference_valid <= 1'b1;
+          reference       <= new_header_count;
+          reference_less  <= new_header_count - 6'd1;
         end
       end
     end
@@ -165,43 +208,45 @@ module weight_distributor (
 
   // FIFOS
   // w_tready promises that the held beat leaves in the next cycle, so it is
-  // computed from counts that ignore this cycle's pops.
+  // computed from counts that ignore this cycle's pops. After a flush cycle the
+  // FIFOs hold at most the held beat, so the input is ready.
   logic [257:0] head [4];
   logic [1:0]   write_ptr [4];
   logic [1:0]   read_ptr [4];
-  logic [1:0]   read_now [4];
   logic [3:0]   pop;
-  logic [2:0]   count_bound [4];
-  logic         held_valid_next;
-  logic [1:0]   held_dest_next;
+  logic [3:0]   pushed;
+  logic       stay;
+  logic [3:0] room_after;
 
-  assign held_valid_next = accept || (held_valid && !leave);
-  assign held_dest_next  = accept ? w_tdest : held_dest;
+  assign stay = held_valid && !leave;
 
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
-      read_now[slice]    = flush ? write_ptr[slice] : read_ptr[slice];
-      count_bound[slice] = count_now[slice] + 3'((push && (held_dest == 2'(slice))) ? 1 : 0);
+      pushed[slice]     = push && (held_dest == 2'(slice));
+      room_after[slice] = room[slice] && !((count[slice] == 3'(DEPTH - 1)) && run_push && (held_dest == 2'(slice)));
     end
   end
 
+  // The input handshake selects last, because w_tvalid arrives late.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q    <= 1'b0;
       held_valid <= 1'b0;
     end else begin
-      ready_q    <= !held_valid_next || (count_bound[held_dest_next] < 3'(DEPTH));
-      held_valid <= held_valid_next;
+      ready_q    <= flush || (accept ? room_after[w_tdest] : (!stay || room_after[held_dest]));
+      held_valid <= accept || stay;
     end
   end
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      held_data   <= w_tdata;
-      held_last   <= w_tlast;
-      held_dest   <= w_tdest;
-      held_header <= w_tuser[0];
-      held_first  <= w_tuser[1];
+      held_data    <= w_tdata;
+      held_last    <= w_tlast;
+      held_dest    <= w_tdest;
+      held_header  <= w_tuser[0];
+      held_first   <= w_tuser[1];
+      check_last   <= w_tlast;
+      check_header <= w_tuser[0];
     end
   end
 
@@ -214,12 +259,19 @@ module weight_distributor (
       end
     end else begin
       for (int slice = 0; slice < 4; slice++) begin
-        logic pushed;
-        pushed = push && (held_dest == 2'(slice));
-        if (pushed)
+        if (pushed[slice])
           write_ptr[slice] <= write_ptr[slice] + 2'd1;
-        read_ptr[slice] <= read_now[slice] + 2'(pop[slice]);
-        count[slice]    <= count_now[slice] + 3'(pushed) - 3'(pop[slice]);
+        if (flush) begin
+          read_ptr[slice] <= write_ptr[slice];
+          count[slice]    <= 3'(pushed[slice]);
+        end else begin
+          read_ptr[slice] <= read_ptr[slice] + 2'(pop[slice]);
+          case ({pushed[slice], pop[slice]})
+            2'b10:   count[slice] <= count[slice] + 3'd1;
+            2'b01:   count[slice] <= count[slice] - 3'd1;
+            default: count[slice] <= count[slice];
+          endcase
+        end
       end
     end
   end
@@ -228,47 +280,45 @@ module weight_distributor (
     logic [257:0] entries [DEPTH];
 
     always_ff @(posedge clk) begin
-      if (push && (held_dest == 2'(slice)))
+      if (pushed[slice])
         entries[write_ptr[slice]] <= {held_header, held_last, held_data};
     end
 
-    assign head[slice] = entries[read_now[slice]];
+    assign head[slice] = entries[read_ptr[slice]];
   end
 
   // SLICE OUTPUT STAGES
   // strm_ready is a flop output of the slice and is used in this cycle, since a
-  // registered copy would halve the rate of every slice port.
+  // registered copy would halve the rate of every slice port. A flush drops the
+  // half on offer, and the slice drops what it took, on its job_abort.
   logic [3:0] second_half;
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_output
-    logic         valid_now;
-    logic         half_now;
-    logic         load;
+    logic load;
 
-    assign valid_now  = strm_valid[slice] && !flush;
-    assign half_now   = second_half[slice] && !flush;
-    assign load       = (!valid_now || strm_ready[slice]) && (count_now[slice] != 3'd0);
-    assign pop[slice] = load && half_now;
+    assign load       = (!strm_valid[slice] || strm_ready[slice]) && (count[slice] != 3'd0);
+    assign pop[slice] = load && second_half[slice];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        strm_valid[slice]   <= 1'b0;
+        strm_valid[slice]  <= 1'b0;
         second_half[slice] <= 1'b0;
         strm_last[slice]   <= 1'b0;
+      end else if (flush) begin
+        strm_valid[slice]  <= 1'b0;
+        second_half[slice] <= 1'b0;
       end else begin
-        strm_valid[slice] <= load || (valid_now && !strm_ready[slice]);
+        strm_valid[slice] <= load || (strm_valid[slice] && !strm_ready[slice]);
         if (load) begin
-          second_half[slice] <= !half_now;
-          strm_last[slice]   <= head[slice][256] && half_now;
-        end else begin
-          second_half[slice] <= half_now;
+          second_half[slice] <= !second_half[slice];
+          strm_last[slice]   <= head[slice][256] && second_half[slice];
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (load) begin
-        strm_data[128*slice +: 128] <= half_now ? head[slice][255:128] : head[slice][127:0];
+      if (load && !flush) begin
+        strm_data[128*slice +: 128] <= second_half[slice] ? head[slice][255:128] : head[slice][127:0];
         strm_header[slice]          <= head[slice][257];
       end
     end

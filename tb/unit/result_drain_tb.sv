@@ -80,6 +80,9 @@ module result_drain_tb;
 
   // RESULT SINK
   int beats_seen;
+  int cycle;
+  int first_beat_cycle;
+  int last_beat_cycle;
   int expected_m;
   int lasts_seen;
   logic [127:0] held_data;
@@ -91,7 +94,11 @@ module result_drain_tb;
         check(1'b0, "offered beat changed before it was accepted");
       held_valid <= r_tvalid && !r_tready;
       held_data  <= r_tdata;
+      cycle++;
       if (r_tvalid && r_tready) begin
+        if (beats_seen == 0)
+          first_beat_cycle = cycle;
+        last_beat_cycle = cycle;
         check(r_tdata == {row_word(job_number, expected_m + 1), row_word(job_number, expected_m)},
               $sformatf("beat %0d holds %h", beats_seen, r_tdata));
         check(r_tlast == (beats_seen == 2 * job_rows - 1), $sformatf("r_tlast on beat %0d", beats_seen));
@@ -116,7 +123,7 @@ module result_drain_tb;
     row_limit  = '{default: rows_per_slice};
     sources_on = 1'b1;
     guard = 0;
-    while (!(last_accepted && r_tvalid)) begin
+    while (!last_accepted) begin
       @(posedge clk);
       guard++;
       if (guard > 20000) begin
@@ -124,7 +131,6 @@ module result_drain_tb;
         break;
       end
     end
-    @(posedge clk);
     check(beats_seen == 2 * rows_per_slice, $sformatf("%0d beats for %0d rows a slice", beats_seen, rows_per_slice));
     check(lasts_seen == 1, "one r_tlast a job");
     repeat (3) @(posedge clk);
@@ -147,7 +153,11 @@ module result_drain_tb;
     @(posedge clk);
 
     // FULL RATE
+    // With every slice offering rows, the drain sends a beat in each cycle.
     run_job(16);
+    run_job(256);
+    $display("full rate: %0d beats in %0d cycles", beats_seen, last_beat_cycle - first_beat_cycle + 1);
+    check(last_beat_cycle - first_beat_cycle + 1 == beats_seen, "one beat a cycle at full rate");
     // BACKPRESSURE AND IDLE SLICES
     ready_percent = 40;
     valid_percent = 30;
