@@ -1,0 +1,76 @@
+# OUTLINE
+# Four slices in a 2x2 around the column. The die's height is two slices and the
+# channel between them, its width two slices, two gaps and the column, with the
+# slice's size taken from its abstract: 491.52 x 307.2 um for a slice of
+# 185.28 x 149.04 um.
+set slice_master gemv_slice
+set slice_gap 10.08
+set channel 9.12
+set column_width 100.8
+set core_margin 0.27
+set grid_step 2.16
+
+# Slices by the digit in their instance name: column side, row and orientation.
+# Every slice's ports face the column.
+set slice_places {
+    0 {west north R0}
+    1 {east north MY}
+    2 {west south R0}
+    3 {east south MY}
+}
+
+# COLUMN
+# Eight activation banks in two rows of four, bank i of a row at position i from
+# the west. Banks stand in pairs back to back, so each pair's pins face a strip
+# of logic: west strip, middle strip, east strip. The register port and job
+# control sit north of the banks, the distributor and tile broadcast between the
+# rows and the result drain south of them.
+set bank_master fakeram_256x128
+set bank_width 16.72
+set bank_height 84.0
+set bank_side_strip 8.28
+set north_band 21.6
+set south_band 21.6
+set macro_halo 1.08
+
+# PINS
+# The weight input sits on the west edge and the activation load on the east
+# edge, both centred on the slices' channel and on M6, which runs over the slices.
+# North and south pins stay inside the column of both revisions: revision B
+# moves the column 12.288 um west, as the west slice narrows by 8.808 um and
+# its gap by 3.48 um.
+set side_pin_layer M6
+set side_pin_step 0.256
+set end_pin_layer M5
+set end_pin_step 0.48
+set column_shift_b 12.288
+set end_pin_margin 3.36
+set west_pins {w_tdata w_tvalid w_tready w_tlast w_tdest w_tuser}
+set east_pins {a_data a_valid a_ready}
+set north_pins {clk rst_n reg_clk reg_rst_n reg_req reg_ack reg_we reg_addr reg_wdata reg_rdata idle scan_en scan_in scan_out}
+set south_pins {r_tdata r_tvalid r_tready r_tlast}
+
+# TAPS AND GRID
+# Rails and M5 straps serve the column's cells, M6 to M9 the whole die. M6 meets
+# the slices' M5 supply, and M8 and M9 carry supply alone.
+set tap_distance 20
+set rail_width 0.018
+set grid {
+    M5 {0.12 4.32 1.08}
+    M6 {0.288 5.4 0.54}
+    M7 {0.544 10.8 2.7}
+    M8 {1.6 21.6 5.4}
+    M9 {1.6 21.6 5.4}
+}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# PLACEMENT
+set place_density 0.6
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set hold_margin 10

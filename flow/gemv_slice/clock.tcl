@@ -1,0 +1,31 @@
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/gemv_slice/setup.tcl
+
+load_kit SS
+load_stage 3_place
+set_wire_estimates
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $kit_dont_use
+run_hook clock
+
+# CLOCK TREE
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+set_propagated_clock [all_clocks]
+
+# The port budgets count from the mean clock arrival of the built tree.
+set ::clock_tree_built 1
+load_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_utilization 4_clock
+report_stage 4_clock
+save_stage 4_clock

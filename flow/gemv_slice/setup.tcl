@@ -1,0 +1,58 @@
+# OUTLINE
+# The slice is drawn as the north-west copy (R0): the far edge is west and the
+# column is east. The first synthesis gave 16,560 um2 of cells after the scan
+# swap, taps and SRAMs, so the core is 27,600 um2 at 60% utilization. With the
+# engine's die at 1.6 to 1 around a 100.8 um column, that is 185.28 x 149.04 um.
+# The height is a multiple of 2.16 um, where rows and M4 tracks meet, so that the
+# SRAM pins sit on tracks.
+set die_width 185.28
+set die_height 149.04
+set grid_step 2.16
+
+# One row is left free at the top and bottom, so that the rails at the core's
+# edge stay inside the die when the engine places the slice flush with its own.
+set core_margin 0.27
+
+# MACRO PLAN
+# West to east: a strip for the stream buffers' read and write registers, the two
+# stream buffers back to back, the fetch strip, the chunk tables facing it, the
+# decoders, crossbar and MAC array, the accumulator facing them, and the port
+# registers. Strips beside a macro are 14 um or more, or their rows get no tap.
+set far_strip 15.12
+set fetch_strip 20.52
+set port_strip 15.12
+set macro_halo 1.08
+set sram_wide {fakeram_256x128 16.72 84.0}
+set sram_narrow {fakeram7_256x32 8.36 42.0}
+
+# Instances are found by master and by the unit in their name.
+set stream_pattern *stream*
+set chunk_pattern *chunk*
+set accumulator_pattern *accum*
+
+# PINS
+# Every port is on the column edge, top to bottom in these groups, on M4. Positions
+# depend on the height alone, so they hold for the narrower revision B slice.
+set pin_layer M4
+set pin_step 0.24
+set pin_group_gap 1.92
+set pin_groups {job_* scan_* tile_* {clk rst_n} strm_* res_*}
+
+# TAPS AND GRID
+set tap_distance 20
+set rail_width 0.018
+set strap_width 0.12
+set strap_pitch 4.32
+set strap_offset 0.54
+
+# ROUTING
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# PLACEMENT
+set place_density 0.66
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set hold_margin 10

@@ -1,0 +1,142 @@
+source $::env(FLOW_DIR)/lib/asap7.tcl
+source $::env(FLOW_DIR)/lib/scan.tcl
+source $::env(FLOW_DIR)/lib/grid.tcl
+source $::env(FLOW_DIR)/lib/pins.tcl
+
+set design $::env(DESIGN)
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# LIBRARIES
+proc load_kit {corner} {
+    global kit_tech_lef
+    read_lef $kit_tech_lef
+    foreach lef [kit_cell_lefs {L R SL}] {
+        read_lef $lef
+    }
+    foreach macro $::env(MACROS) {
+        read_lef [kit_macro_lef $macro]
+    }
+    foreach view $::env(BLOCK_LEFS) {
+        read_lef $view
+    }
+    load_liberty $corner
+}
+
+proc load_liberty {corner} {
+    foreach file [kit_liberty $corner {L R SL} {L R}] {
+        read_liberty $file
+    }
+    foreach macro $::env(MACROS) {
+        read_liberty [kit_macro_liberty $macro]
+    }
+    foreach view [block_liberty $corner] {
+        read_liberty $view
+    }
+}
+
+# Timing views of hardened blocks, one file for each corner: NAME_CORNER.lib
+proc block_liberty {corner} {
+    set files {}
+    foreach view $::env(BLOCK_LIBS) {
+        lappend files [string map [list _SS.lib _$corner.lib] $view]
+    }
+    return $files
+}
+
+# DESIGN AND STAGES
+proc load_netlist {} {
+    global design
+    read_verilog $::env(NETLIST)
+    link_design $design
+    load_constraints $::env(SDC_FILE)
+}
+
+proc load_constraints {sdc} {
+    read_sdc $sdc
+    run_hook constraints
+}
+
+proc load_stage {stage} {
+    global build_dir
+    read_db $build_dir/$stage.odb
+    load_constraints $::env(SDC_FILE)
+}
+
+# Each stage leaves a database for the next and a DEF for the open tools and sign-off.
+proc save_stage {stage} {
+    global build_dir
+    write_db $build_dir/$stage.odb.part
+    write_def $build_dir/$stage.def
+    write_verilog $build_dir/$stage.v
+    file rename -force $build_dir/$stage.odb.part $build_dir/$stage.odb
+}
+
+# Tool-specific additions, run in the caller's scope
+proc run_hook {step} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$step.tcl]} {
+        uplevel 1 [list source $::env(FLOW_HOOKS)/$step.tcl]
+    }
+}
+
+# WIRE ESTIMATES
+# Clock wires are estimated on M5, where the tree is routed; the kit's own clock
+# figure is about 2.5 times M5's resistance.
+proc set_wire_estimates {} {
+    global kit_rc_script
+    source $kit_rc_script
+    set_wire_rc -clock -layer M5
+}
+
+# REPORTS
+proc report_stage {stage} {
+    global report_dir
+    set file $report_dir/$stage.txt
+    report_wns -digits 1 > $file
+    report_tns -digits 1 >> $file
+    report_design_area >> $file
+    report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    run_hook report
+    puts "$stage: WNS [format %.1f [sta::worst_slack -max]] TNS [format %.1f [sta::total_negative_slack -max]]"
+}
+
+proc report_utilization {stage} {
+    global report_dir
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set used 0.0
+    set counts {cells 0 taps 0 macros 0}
+    set flavours {L 0 R 0 SL 0}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            dict incr counts macros
+        } elseif {[$master getType] eq "CORE_WELLTAP"} {
+            dict incr counts taps
+        } else {
+            dict incr counts cells
+            if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+                dict incr flavours $flavour
+            }
+        }
+        set used [expr {$used + $area}]
+    }
+    set cells [dict get $counts cells]
+    set lines [list [format "%s: core %.1f um2, cells, taps and macros %.1f um2, utilization %.1f%% (%s)" \
+        $stage $core_area $used [expr {100.0 * $used / $core_area}] $counts]]
+    lappend lines [format "%s: cells by flavour LVT %d, RVT %d, SLVT %d (SLVT %.1f%%)" $stage \
+        [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL] \
+        [expr {100.0 * [dict get $flavours SL] / max($cells, 1)}]]
+    set channel [open $report_dir/$stage.utilization.txt w]
+    foreach line $lines {
+        puts $line
+        puts $channel $line
+    }
+    close $channel
+}
