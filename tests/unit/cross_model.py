@@ -1,7 +1,7 @@
-import random, sys
-sys.path.insert(0, '/work/main')
-from model import fp as team
-import fpref as mine
+import os, random, sys
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..'))
+from model import fp as model_fp
+import fpref as reference
 
 random.seed(5)
 bad = 0
@@ -12,10 +12,10 @@ with open('adder.vec') as f:
         if i % 3 != 0:
             continue
         a, b, e = (int(x, 16) for x in line.split())
-        if team.fp32_add(a, b) != e:
+        if model_fp.fp32_add(a, b) != e:
             bad += 1
             if bad < 5:
-                print('add', hex(a), hex(b), hex(e), hex(team.fp32_add(a, b)))
+                print('add', hex(a), hex(b), hex(e), hex(model_fp.fp32_add(a, b)))
         count += 1
 print('add checked', count, 'mismatch', bad)
 bad = 0
@@ -27,17 +27,17 @@ with open('scale.vec') as f:
         s, sc, e = (int(x, 16) for x in line.split())
         if s & 0x10000:
             s -= 0x20000
-        if team.scale_product(s, sc) != e:
+        if model_fp.scale_product(s, sc) != e:
             bad += 1
             if bad < 5:
-                print('mul', s, hex(sc), hex(e), hex(team.scale_product(s, sc)))
+                print('mul', s, hex(sc), hex(e), hex(model_fp.scale_product(s, sc)))
         count += 1
 print('mul checked', count, 'mismatch', bad)
 bad = 0
 for i in range(2000000):
     v = random.getrandbits(32)
-    if team.fp32_to_bf16(v) != mine.bf16(v) and ((v >> 23) & 0xff) != 0:
+    if model_fp.fp32_to_bf16(v) != reference.bf16(v) and ((v >> 23) & 0xff) != 0:
         bad += 1
         if bad < 5:
-            print('bf16', hex(v), hex(team.fp32_to_bf16(v)), hex(mine.bf16(v)))
+            print('bf16', hex(v), hex(model_fp.fp32_to_bf16(v)), hex(reference.bf16(v)))
 print('bf16 mismatch', bad)
