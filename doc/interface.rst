@@ -451,8 +451,9 @@ Requests that meet
    * - ABORT while BUSY
      - the job stops; slices, the distributor's FIFOs, the tile broadcast and
        the result FIFOs are emptied; BUSY falls and ABORTED rises. A result
-       beat that was already offered stays offered until it is accepted; no
-       other beat of the aborted job follows and no ``r_tlast`` is sent for it
+       beat that was already offered stays offered, unchanged, until it is
+       accepted; no other beat of the aborted job follows, so ``r_tlast`` is
+       seen only if that beat was the job's last
    * - an error while BUSY
      - handled like ABORT, except that ERROR and CAUSE are set instead of
        ABORTED
@@ -485,8 +486,9 @@ Core reset alone (``rst_n``)
 Register reset alone (``reg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The register port's front end returns to reset: ``reg_ack`` low and
-  ``reg_rdata`` zero.
+* The register port's front end returns to reset: ``reg_ack`` is low and
+  ``reg_rdata`` zero from the third ``reg_clk`` edge after ``reg_rst_n``
+  falls.
 * The core keeps running; a job in flight continues.
 * A request whose core side is still in progress completes in the core, but
   its acknowledge is dropped. The front end takes no new request until the
