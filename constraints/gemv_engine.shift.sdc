@@ -1,0 +1,48 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 21 [get_clocks {clk reg_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
+
+# MODE
+# Scan shift holds scan_en high, so every flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] derate.sdc]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [get_ports {w_tready a_ready reg_ack reg_rdata* idle scan_out*}]
+set_load 8 [get_ports {r_tdata* r_tvalid r_tlast}]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set front [at_mean_arrival reg_clk]
+
+# CORE CLOCK PORTS
+set core_inputs [get_ports {w_tdata* w_tvalid w_tlast w_tdest* w_tuser* a_data* a_valid r_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_outputs [get_ports {w_tready a_ready r_tdata* r_tvalid r_tlast idle scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core -max 4000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 4000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# REGISTER CLOCK PORTS
+set front_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata* scan_in[16]}]
+set front_outputs [get_ports {reg_ack reg_rdata* scan_out[16]}]
+set_input_delay {*}$front -max 4000 $front_inputs
+set_input_delay {*}$front -min 0 $front_inputs
+set_output_delay {*}$front -max 4000 $front_outputs
+set_output_delay {*}$front -min 0 $front_outputs
+
+# ASYNCHRONOUS RESETS
+# rst_n and reg_rst_n have no clock and each enters a two-flop reset_sync, so their wire to the first stage is bounded by one core period and has no hold check.
+set_max_delay 714 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# REGISTER PORT CROSSING
+# The two clocks stay asynchronous during shift, since each chain holds the flops of one clock only, so paths between them keep the functional bound and have no hold check.
+set_max_delay 714 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 714 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

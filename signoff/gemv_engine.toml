@@ -1,0 +1,69 @@
+include = "signoff/gemv_engine.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/gemv_engine/1_synth.v"
+def = "build/gemv_engine/6_final.def"
+gds = "build/gemv_engine/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/gemv_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gemv_engine.shift.sdc"]
+
+# MACROS
+# The kit's fakeram models OR each write into the old word, so the plain models stand in.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "gemv_slice"
+lef = "build/gemv_slice/abstract/gemv_slice.lef"
+gds = "build/gemv_slice/6_final.gds"
+lib = { slow = "build/gemv_slice/abstract/gemv_slice_SS.lib", typical = "build/gemv_slice/abstract/gemv_slice_TT.lib", fast = "build/gemv_slice/abstract/gemv_slice_FF.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "asynchronous reset pins, each sampled by its own two-flop reset_sync before any other use"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request"]
+gated_by = ["top_rst_n"]
+reason = "four-phase request level from the reg_clk front end into u_request_sync on clk, cleared by the top's reset stage that follows the synchronized core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.answer"]
+reason = "four-phase acknowledge level from the core side into u_answer_sync on reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_addr", "u_reg_port.request_wdata", "u_reg_port.answer_data"]
+reason = "request fields and read value stay stable from request to acknowledge, and are taken only under the synchronized request or answer"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement, and the RTL ties scan_out low"
+
+# POWER
+# Each slice is drawn at its own M5 supply pins. Until the slice's own full-load
+# run gives its figure, the load is its 12 mW of SRAMs (3 x 3 + 2 x 1.5)
+# plus about 18 mW of standard cells at full load, so the four slices put
+# 120 mW on the top's grid.
+[power]
+macro_mw.gemv_slice = 30.0
