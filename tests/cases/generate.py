@@ -128,8 +128,8 @@ def case_m64_k8192():
 
 
 def case_one_round():
-    case = Case("one_round", "One-round segments at 4 bits a weight (M = 128, K = 512).", 128, 512)
-    coded_job(case, random.Random(4), [1] * 32)
+    case = Case("one_round", "One-round segments at 4 bits a weight (M = 128, K = 4,096), long enough that the fixed start of a job stays within the 1% allowance.", 128, 4096)
+    coded_job(case, random.Random(4), [1] * 256)
     return case
 
 
@@ -140,14 +140,14 @@ def case_header_first():
 
 
 def case_uneven_set():
-    case = Case("uneven_set", "Sets in which one slice sends 160 beats and the others 117, at 4 bits a weight a set, in the proportional order (M = 64, K = 1,024).", 64, 1024)
-    long_slice = {0: 1, 1: 3}
+    case = Case("uneven_set", "Sets in which one slice sends 160 beats and the others 117, at 4 bits a weight a set, in the proportional order (M = 64, K = 4,096).", 64, 4096)
+    long_slice = {number: 1 if number % 2 == 0 else 3 for number in range(8)}
 
     def windows(number, slice_index, rounds):
         beats = 128 if slice_index == long_slice[number] else 85
         return (beats - 1) * packer.BEAT_BITS + 1, beats * packer.BEAT_BITS
 
-    coded_job(case, random.Random(6), [16, 16], natural_rate=3.2, windows=windows)
+    coded_job(case, random.Random(6), [16] * 8, natural_rate=3.2, windows=windows)
     return case
 
 
