@@ -1,0 +1,129 @@
+set root [file normalize [file join [file dirname [info script]] ..]]
+source $root/flow/lib/asap7.tcl
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail_run "$name is not set"
+    }
+    return $::env($name)
+}
+
+proc readable {name} {
+    set file [setting $name]
+    if {![file readable $file]} {
+        fail_run "$name names $file, which cannot be read"
+    }
+    return $file
+}
+
+proc fail_run {detail} {
+    puts "FAIL flat_timing: $detail"
+    exit 1
+}
+
+proc or_fail {detail script} {
+    if {[catch {uplevel 1 $script} message]} {
+        fail_run "$detail: $message"
+    }
+}
+
+proc load_libraries {corner} {
+    foreach file [kit_liberty $corner {L R SL} {L R}] {
+        read_liberty $file
+    }
+    foreach macro {fakeram_256x128 fakeram7_256x32} {
+        read_liberty [kit_macro_liberty $macro]
+    }
+}
+
+# ESTIMATED PARASITICS
+# Until a level is routed, its parasitics are estimated from the placement in a
+# session of its own and written as SPEF, so that the flat session reads every
+# level the same way.
+if {[setting FLAT_TASK] eq "parasitics"} {
+    set database [readable FLAT_DATABASE]
+    set spef [setting FLAT_SPEF]
+    load_libraries SS
+    or_fail "cannot estimate the parasitics of $database" {
+        read_db $database
+        source $kit_rc_script
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement -spef_file $spef.part
+    }
+    file rename -force $spef.part $spef
+    puts "flat_timing: estimated parasitics of [[ord::get_db_block] getName] from $database"
+    exit 0
+}
+
+# FLAT DESIGN
+set mode [setting FLAT_MODE]
+set corner [setting FLAT_CORNER]
+set sdc $root/constraints/gemv_engine.$mode.sdc
+if {![file readable $sdc]} {
+    fail_run "no constraints for mode $mode ($sdc)"
+}
+set top_netlist [readable FLAT_TOP_NETLIST]
+set slice_netlist [readable FLAT_SLICE_NETLIST]
+set top_spef [readable FLAT_TOP_SPEF]
+set slice_spef [readable FLAT_SLICE_SPEF]
+
+load_libraries $corner
+or_fail "cannot link $top_netlist with $slice_netlist" {
+    read_verilog $slice_netlist
+    read_verilog $top_netlist
+    link_design gemv_engine
+}
+
+set slices [get_cells -quiet -filter "ref_name == gemv_slice" *]
+if {[llength $slices] != 4} {
+    fail_run "the top holds [llength $slices] copies of gemv_slice, not 4"
+}
+or_fail "cannot read $top_spef" {
+    read_spef $top_spef
+}
+foreach slice $slices {
+    or_fail "cannot read $slice_spef for [get_full_name $slice]" {
+        read_spef -path [get_full_name $slice] $slice_spef
+    }
+}
+
+# CLOCKS
+# A placed level has no tree yet, and a propagated clock through its unbuffered
+# net says nothing, so clocks stay ideal until every level has its tree. Port
+# budgets count from the mean arrival at the registers once the tree is built.
+set propagated [expr {[setting FLAT_PROPAGATED] eq "1"}]
+set ::clock_tree_built $propagated
+or_fail "cannot read $sdc" {
+    read_sdc $sdc
+}
+if {$propagated} {
+    set_propagated_clock [all_clocks]
+}
+
+# RESULTS
+set log_dir [setting FLAT_REPORTS]
+file mkdir $log_dir
+report_parasitic_annotation > $log_dir/annotation_${mode}_$corner.txt
+report_checks -path_delay max -digits 1 -fields {slew cap fanout} > $log_dir/setup_${mode}_$corner.txt
+report_checks -path_delay max -group_path_count 10 -digits 1 >> $log_dir/setup_${mode}_$corner.txt
+report_checks -path_delay min -digits 1 -fields {slew cap fanout} > $log_dir/hold_${mode}_$corner.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 >> $log_dir/hold_${mode}_$corner.txt
+
+set channel [open $log_dir/annotation_${mode}_$corner.txt]
+set annotation [read $channel]
+close $channel
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    fail_run "no parasitic annotation report"
+}
+
+set setup [sta::worst_slack -max]
+set total [sta::total_negative_slack -max]
+set hold [sta::worst_slack -min]
+set basis [expr {$propagated ? "propagated clocks" : "ideal clocks"}]
+if {[info exists ::env(FLAT_ESTIMATED)] && $::env(FLAT_ESTIMATED) ne ""} {
+    append basis ", parasitics of [join $::env(FLAT_ESTIMATED) { and }] estimated from placement"
+}
+set passed [expr {$setup >= 0 && $hold >= 0}]
+puts [format "%s flat_timing %s %s: WNS %.1f ps, TNS %.1f ps, worst hold %.1f ps (%s, %d drivers without parasitics)" \
+    [expr {$passed ? "PASS" : "FAIL"}] $mode $corner $setup $total $hold $basis $unannotated]
+exit [expr {$passed ? 0 : 1}]
