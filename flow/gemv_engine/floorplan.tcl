@@ -113,8 +113,7 @@ place_pin_row $bits left $side_pin_layer [centred_start $side_pin_layer [llength
 set bits [interface_bits $east_pins]
 place_pin_row $bits right $side_pin_layer [centred_start $side_pin_layer [llength $bits] $side_pin_step $channel_centre] $side_pin_step
 
-set window_west [expr {$column_x + $end_pin_margin}]
-set window_east [expr {$column_x + $column_width - $column_shift_b - $end_pin_margin}]
+lassign $end_pin_window window_west window_east
 foreach {edge ports} [list top $north_pins bottom $south_pins] {
     set bits [interface_bits $ports]
     set span [expr {([llength $bits] - 1) * $end_pin_step}]

@@ -36,15 +36,13 @@ set macro_halo 1.08
 # PINS
 # The weight input sits on the west edge and the activation load on the east
 # edge, both centred on the slices' channel and on M6, which runs over the slices.
-# North and south pins stay inside the column of both revisions: revision B
-# moves the column 12.288 um west, as the west slice narrows by 8.808 um and
-# its gap by 3.48 um.
+# North and south pins lie on M7 between x = 197 and 267 um, inside the column
+# of both revisions, eight M7 tracks apart.
 set side_pin_layer M6
 set side_pin_step 0.256
-set end_pin_layer M5
-set end_pin_step 0.48
-set column_shift_b 12.288
-set end_pin_margin 3.36
+set end_pin_layer M7
+set end_pin_step 0.512
+set end_pin_window {197.0 267.0}
 set west_pins {w_tdata w_tvalid w_tready w_tlast w_tdest w_tuser}
 set east_pins {a_data a_valid a_ready}
 set north_pins {clk rst_n reg_clk reg_rst_n reg_req reg_ack reg_we reg_addr reg_wdata reg_rdata idle scan_en scan_in scan_out}
@@ -64,13 +62,25 @@ set grid {
 }
 
 # ROUTING
+# Signals route up to M7, and M8 and M9 carry supply alone.
 set signal_layers M2-M7
 set clock_layers M4-M7
+set top_layer M7
+set route_adjustment 0.25
 
 # PLACEMENT
 set place_density 0.6
 
+# SCAN
+# Sixteen core chains, each through the slices in this order, and one reg_clk chain
+set slice_chains 16
+set slice_order {u_slice0 u_slice1 u_slice2 u_slice3}
+
 # CLOCK TREE
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# As in the slice: an LVT BUFx12 tree on M5 wire estimates, with hold repaired
+# at SS and FF together.
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+set timing_corners {SS FF}
 set hold_margin 10

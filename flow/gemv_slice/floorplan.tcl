@@ -33,16 +33,17 @@ lassign $sram_wide wide_master wide_width wide_height
 lassign $sram_narrow narrow_master narrow_width narrow_height
 set middle_y [snap_down [expr {($die_height - $wide_height) / 2}] $grid_step]
 
-# Stream buffers back to back near the far edge, each with its pins toward its own strip.
-lassign [find_macros $wide_master $stream_pattern 2] stream_0 stream_1
-place_sram $stream_0 $far_strip $middle_y R0
-place_sram $stream_1 [expr {$far_strip + $wide_width}] $middle_y MY
-
-# Chunk tables in one column east of the fetch strip, pins west, top and bottom.
-set chunk_x [expr {$far_strip + 2 * $wide_width + $fetch_strip}]
+# Chunk tables on the far edge, top and bottom, pins east into the far strip.
 lassign [find_macros $narrow_master $chunk_pattern 2] chunk_0 chunk_1
-place_sram $chunk_0 $chunk_x [snap_down [expr {$die_height - $narrow_height}] $grid_step] R0
-place_sram $chunk_1 $chunk_x $grid_step R0
+place_sram $chunk_0 0 [snap_down [expr {$die_height - $narrow_height}] $grid_step] MY
+place_sram $chunk_1 0 $grid_step MY
+
+# Stream buffers back to back east of the far strip, each with its pins toward
+# its own strip: the first toward the far strip, the second toward the fetch.
+set stream_x [expr {$narrow_width + $far_strip}]
+lassign [find_macros $wide_master $stream_pattern 2] stream_0 stream_1
+place_sram $stream_0 $stream_x $middle_y R0
+place_sram $stream_1 [expr {$stream_x + $wide_width}] $middle_y MY
 
 # Accumulator nearest the column, pins west toward the MAC array.
 set accumulator [find_macros $wide_master $accumulator_pattern 1]

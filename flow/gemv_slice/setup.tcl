@@ -14,12 +14,14 @@ set grid_step 2.16
 set core_margin 0.27
 
 # MACRO PLAN
-# West to east: a strip for the stream buffers' read and write registers, the two
-# stream buffers back to back, the fetch strip, the chunk tables facing it, the
-# decoders, crossbar and MAC array, the accumulator facing them, and the port
-# registers. Strips beside a macro are 14 um or more, or their rows get no tap.
+# West to east: the chunk tables on the far edge, a strip for their registers
+# and the first stream buffer's, the two stream buffers back to back, the fetch
+# strip, the decoders, crossbar and MAC array, the accumulator facing them, and
+# the port registers. The chunk tables stay out of the way of the fetch's
+# 256-bit chunk bus to the decoders, which global routing detoured round them
+# when they stood east of the fetch strip. Strips beside a macro are 14 um or
+# more, or their rows get no tap.
 set far_strip 15.12
-set fetch_strip 20.52
 set port_strip 15.12
 set macro_halo 1.08
 set sram_wide {fakeram_256x128 16.72 84.0}
@@ -46,13 +48,24 @@ set strap_pitch 4.32
 set strap_offset 0.54
 
 # ROUTING
+# The slice routes up to M5, whose straps are also its supply pins.
 set signal_layers M2-M5
 set clock_layers M4-M5
+set top_layer M5
+set route_adjustment 0.25
 
 # PLACEMENT
 set place_density 0.66
+set slot_pattern {u_input.g_slot*}
+set slot_margin 4.32
+set scan_chains 16
 
 # CLOCK TREE
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# BUFx12 alone builds the tree, whose wires are estimated on M5. The tree is
+# LVT, which takes about a quarter off the RVT tree's 550 ps of insertion at SS.
+# Hold is repaired at SS and FF together, with a margin for the routed wires.
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+set timing_corners {SS FF}
 set hold_margin 10

@@ -7,17 +7,25 @@ set kit_tap_cell TAPCELL_ASAP7_75t_R
 set kit_tie_high {TIEHIx1_ASAP7_75t_R H}
 set kit_tie_low {TIELOx1_ASAP7_75t_R L}
 set kit_clock_gate ICGx2_ASAP7_75t_R
+set kit_fillers {}
+foreach flavour {L R SL} {
+    lappend kit_fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+set kit_physical_cells [concat $kit_fillers TAPCELL_ASAP7_75t_R]
+set kit_rc_rules $kit_dir/rcx_patterns.rules
 
 # Pin tracks across each pin layer's own direction: offset and pitch, as in the
 # kit's track file
-set kit_pin_tracks {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064}}
+set kit_pin_tracks {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064} M7 {0.016 0.064}}
 
 # Threshold flavours by cell suffix
 set kit_flavours {L LVT R RVT SL SLVT}
 
 # Cells that no step may use: the smallest drives crowd the pins, DFFHQx4 and the
 # asynchronous flops have no scan twin, and scan flops only come from the swap.
-set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx*}
+# The ICGx*DC gates ask about 108 ps of enable setup at SS against 58 ps for the
+# others, which the slot gates behind the stream port cannot give.
+set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* ICGx*DC_*}
 
 proc kit_cell_lefs {flavours} {
     global kit_dir

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/lib/asap7.tcl
 source $::env(FLOW_DIR)/lib/scan.tcl
 source $::env(FLOW_DIR)/lib/grid.tcl
 source $::env(FLOW_DIR)/lib/pins.tcl
+source $::env(FLOW_DIR)/lib/clock.tcl
 
 set design $::env(DESIGN)
 set build_dir $::env(BUILD_DIR)
@@ -9,7 +10,9 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # LIBRARIES
-proc load_kit {corner} {
+# One corner, or several for the stages that repair hold at the fast corner too:
+# each then has its own libraries, and SS stays first for setup.
+proc load_kit {corners} {
     global kit_tech_lef
     read_lef $kit_tech_lef
     foreach lef [kit_cell_lefs {L R SL}] {
@@ -21,18 +24,25 @@ proc load_kit {corner} {
     foreach view $::env(BLOCK_LEFS) {
         read_lef $view
     }
-    load_liberty $corner
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            load_liberty $corner -corner $corner
+        }
+    } else {
+        load_liberty $corners
+    }
 }
 
-proc load_liberty {corner} {
+proc load_liberty {corner args} {
     foreach file [kit_liberty $corner {L R SL} {L R}] {
-        read_liberty $file
+        read_liberty {*}$args $file
     }
     foreach macro $::env(MACROS) {
-        read_liberty [kit_macro_liberty $macro]
+        read_liberty {*}$args [kit_macro_liberty $macro]
     }
     foreach view [block_liberty $corner] {
-        read_liberty $view
+        read_liberty {*}$args $view
     }
 }
 
@@ -99,8 +109,9 @@ proc report_stage {stage} {
     report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
         -fields {slew cap fanout} -digits 1 >> $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 >> $file
     run_hook report
-    puts "$stage: WNS [format %.1f [sta::worst_slack -max]] TNS [format %.1f [sta::total_negative_slack -max]]"
+    puts "$stage: WNS [format %.1f [sta::worst_slack -max]] TNS [format %.1f [sta::total_negative_slack -max]] worst hold [format %.1f [sta::worst_slack -min]]"
 }
 
 proc report_utilization {stage} {
@@ -117,6 +128,8 @@ proc report_utilization {stage} {
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         if {[$master isBlock]} {
             dict incr counts macros
+        } elseif {[$master getType] eq "CORE_SPACER"} {
+            continue
         } elseif {[$master getType] eq "CORE_WELLTAP"} {
             dict incr counts taps
         } else {
@@ -139,4 +152,46 @@ proc report_utilization {stage} {
         puts $channel $line
     }
     close $channel
+}
+
+# STATUS
+# One line a finished stage, which make adds to the build's status file for
+# those who follow the run.
+proc post_status {stage {overflow -} {drc -}} {
+    global design build_dir
+    set line [format "%s %s WNS %.1f TNS %.1f hold %.1f overflow %s DRC %s" $stage $design \
+        [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] $overflow $drc]
+    set channel [open $build_dir/$stage.status w]
+    puts $channel $line
+    close $channel
+}
+
+# Markers in a report of the router's checker
+proc count_drc {file} {
+    if {![file exists $file]} {
+        error "no report of the router's checker: $file"
+    }
+    set channel [open $file]
+    set count [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    return $count
+}
+
+# Gcell edges that the last global route left with more wires than free tracks,
+# read from the stage's own log
+proc route_overflow {stage} {
+    global build_dir
+    flush stdout
+    set file $build_dir/logs/$stage.log
+    if {![file exists $file]} {
+        return unknown
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set overflow 0
+    foreach {line edges} [regexp -all -inline -line {(?:GRT-9014\] |GRT-9012\].* )([0-9]+) gcell edges?(?: have more wires than| short of) free tracks} $text] {
+        set overflow $edges
+    }
+    return $overflow
 }
