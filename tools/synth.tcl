@@ -60,6 +60,7 @@ read_sdc {*}$sdc_options $::env(SYNTH_SDC)
 
 # BUILD
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+write_hints $out_dir/hints
 write_netlist $::env(SYNTH_NETLIST)
 
 # REPORTS
