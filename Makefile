@@ -183,4 +183,8 @@ eco:
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 
+# PROJECT CHECKS AND EQUIVALENCE
+include checks.mk
+include equiv.mk
+
 FORCE:
