@@ -150,8 +150,9 @@ the odd ones, 16 slots of each a round, and at LANES = 16 each of the round's
 16 rows uses one of each.
 
 * A chunk with g > 0 reads its row, adds the scaled sum and writes it back.
-* A chunk with g = 0 writes without reading. Its free read slot reads out one
-  of the previous block's final rows for the drain.
+* A chunk with g = 0 writes without reading. Its free read slot, like any
+  other SRAM cycle that no chunk uses, reads out one of the previous block's
+  final rows for the drain.
 * After the job's last round the last block is read out alone.
 
 A row is updated once a round, and its next read comes 32 cycles later at
@@ -373,7 +374,9 @@ row, so a chunk takes ``32 / LANES`` parts.
    * - ``back_ready``
      - back
      - 1
-     - the back end can take the round described by ``next_first_group``
+     - the back end can take the round described by ``next_first_group``;
+       in this design it is high from reset on, since no hazard below can
+       arise
    * - ``back_idle``
      - back
      - 1
@@ -396,8 +399,10 @@ Rules between the two halves:
 * The accumulator reads a row for a chunk whose ``mac_first_group`` is 0, adds
   and writes it back; the read and the write of one chunk use alternate
   cycles of the single-port SRAM, and the latency from read to write is under
-  30 cycles. The read slots of first-group chunks drain the previous block's
-  final rows. After ``mac_job_last`` the last block is drained.
+  30 cycles (7 in this design). The previous block's final rows are drained
+  in any SRAM cycle that no read or write of a chunk uses, under credit
+  control, so a long low ``res_ready`` delays only ``back_idle`` and never a
+  round. After ``mac_job_last`` the last block is drained.
 * Every round uses one tile: the oldest loaded tile. A tile becomes free after
   its round's ``mac_round_last`` has passed the MAC array.
 * ``job_abort`` empties both halves in one cycle, a row offered on ``res_``
