@@ -111,16 +111,23 @@ module stream_input #(
   // the fetch releases it, and complete once its header writes have ended too.
   logic       write_half;
   logic [1:0] closed;
+  logic [8:0] fill_words;   // words_written of the half being filled
 
   // HEADER STAGE
-  // A header half beat waits here while its four entries are written, so
-  // payload half beats behind it go on to the stream buffer.
+  // A header half beat waits here while its four entries are written, and
+  // the next header half beat waits behind it, so payload half beats after a
+  // whole header beat go on to the stream buffer. The second register is
+  // needed because fetch reads take priority on the chunk table, which can
+  // stretch a header beat's eight writes to 16 cycles at full rate.
   logic         stage_valid;
   logic         stage_half;
   logic [127:0] stage_data;
   logic [1:0]   stage_entry;
   logic         stage_done;
   logic         stage_full;     // the half already holds 256 entries
+  logic         queued_valid;
+  logic         queued_half;
+  logic [127:0] queued_data;
 
   assign stage_full       = entries_written[stage_half][8];
   assign entry_write      = stage_valid & ~stage_full;
@@ -135,21 +142,35 @@ module stream_input #(
   logic to_stage;
 
   assign blocked   = closed[write_half];
-  assign word_full = words_written[write_half][8];
-  assign to_stage  = head_valid & ~blocked & head_header & (~stage_valid | stage_done);
+  assign word_full = fill_words[8];
+  assign to_stage  = head_valid & ~blocked & head_header & (~queued_valid | stage_done);
 
   assign word_write      = head_valid & ~blocked & ~head_header & ~word_full;
   assign word_write_half = write_half;
-  assign word_write_addr = words_written[write_half][7:0];
+  assign word_write_addr = fill_words[7:0];
   assign word_write_data = head_data;
 
   assign pop_request = to_stage
                      | (head_valid & ~blocked & ~head_header & (word_full | word_write_ready));
 
+  // STAGE LOADING
+  logic stage_load;
+  logic queued_load;
+
+  assign stage_load  = (~stage_valid | stage_done) & (queued_valid | to_stage);
+  assign queued_load = to_stage & (queued_valid | (stage_valid & ~stage_done));
+
   always_ff @(posedge clk) begin
-    if (to_stage) begin
-      stage_data <= head_data;
-      stage_half <= write_half;
+    if (stage_load) begin
+      stage_data <= queued_valid ? queued_data : head_data;
+      stage_half <= queued_valid ? queued_half : write_half;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queued_load) begin
+      queued_data <= head_data;
+      queued_half <= write_half;
     end
   end
 
@@ -157,13 +178,35 @@ module stream_input #(
     if (clear) begin
       stage_valid <= 1'b0;
       stage_entry <= '0;
-    end else if (to_stage) begin
+    end else if (stage_load) begin
       stage_valid <= 1'b1;
       stage_entry <= '0;
     end else if (stage_valid && (stage_full || entry_write_ready)) begin
       stage_valid <= stage_entry != 2'd3;
       stage_entry <= stage_entry + 2'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      queued_valid <= 1'b0;
+    else if (queued_load)
+      queued_valid <= 1'b1;
+    else if (stage_load)
+      queued_valid <= 1'b0;
+  end
+
+  // FILL ADDRESS
+  // The write address has a register of its own instead of a select between
+  // the two halves' counts, because it feeds the fetch's comparison for taking
+  // a word from the write in the same cycle. A half that becomes the one being
+  // filled holds no words, since it is either released already or blocked
+  // until its release clears it.
+  always_ff @(posedge clk) begin
+    if (clear || (pop && head_last))
+      fill_words <= '0;
+    else if (word_write && word_write_ready)
+      fill_words <= fill_words + 9'd1;
   end
 
   // COUNTS
@@ -190,7 +233,8 @@ module stream_input #(
         end else begin
           if (pop && head_last && here)
             closed[half] <= 1'b1;
-          if (closed[half] && !(stage_valid && stage_half == 1'(half)))
+          if (closed[half] && !(stage_valid && stage_half == 1'(half))
+              && !(queued_valid && queued_half == 1'(half)))
             half_complete[half] <= 1'b1;
           if (here && word_write && word_write_ready)
             words_written[half] <= words_written[half] + 9'd1;
@@ -204,6 +248,6 @@ module stream_input #(
     end
   end
 
-  assign pending = (head_valid & ~blocked) | stage_valid | |(closed & ~half_complete);
+  assign pending = (head_valid & ~blocked) | stage_valid | queued_valid | |(closed & ~half_complete);
 
 endmodule

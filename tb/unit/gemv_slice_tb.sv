@@ -105,7 +105,8 @@ module gemv_slice_tb #(
 
   // STREAM
   // Beats of each segment as half beats: {last, header, data}. A corrupt
-  // stream puts the offset of chunk 9 below that of chunk 8.
+  // stream puts the offset of chunk LANES/2 + 1 below that of chunk LANES/2,
+  // which lies inside the first round at either LANES.
   logic [129:0] halves [$];
   logic         corrupt_offset;
 
@@ -126,8 +127,8 @@ module gemv_slice_tb #(
           int row;
           row = block * LANES + j;
           starts.push_back(payload.size());
-          if (corrupt_offset && entries.size() == 9)
-            entries.push_back({scale[row][group], 16'(starts[8] - 1)});
+          if (corrupt_offset && entries.size() == LANES / 2 + 1)
+            entries.push_back({scale[row][group], 16'(starts[LANES / 2] - 1)});
           else
             entries.push_back({scale[row][group], 16'(payload.size())});
           for (int k = 0; k < 32; k++) begin
