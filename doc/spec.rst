@@ -105,10 +105,13 @@ may start a half as soon as the header entry and payload words of its first
 chunk are written. At full rate it then trails the writes on the same half
 for most of the set. Reads take priority on that SRAM, and waiting writes
 are absorbed by the distributor's FIFO. This puts the stream buffer at 75% of
-its single port, but the chunk table would reach 100%. To keep margin there,
-the fetch takes an entry straight from the slice's header beat register while
-that beat is still being written, and reads the SRAM only for entries that
-have left the register. The fetch never reads past the last word written.
+its single port, while the chunk table runs at about 98%: a header beat's
+eight entries arrive well ahead of their payload, so the fetch reads nearly
+every entry back rather than taking it from the write. The slice therefore
+holds a header beat's two halves in two registers while its entries are
+written, and payload behind it goes on to the stream buffer, so a header
+beat never blocks the input. The fetch never reads past the last word
+written.
 
 Slice
 -----
@@ -430,7 +433,7 @@ on, so only a full slice FIFO blocks the input. We size each FIFO at 4 beats
 from what holds a slice back at full rate:
 
 * one beat while a header beat is written, since its 8 cycles span two of
-  the slice's turns,
+  the slice's turns (the slice's two header registers hold it meanwhile),
 * one beat for the round trip of the registered ``strm_ready``,
 * two beats for writes that wait behind the fetch's reads.
 
