@@ -484,8 +484,8 @@ if {$enable eq "NULL" || [$enable getNet] eq "NULL"} {
 }
 
 # SCAN CHAINS
-# Each chain runs from scan_in[i] to scan_out[i], flop SI to flop QN, through buffers or inverters,
-# and through a slice from its scan_in[k] to its scan_out[k].
+# Each chain runs from scan_in[i] to scan_out[i], flop SI to flop QN, through buffers, inverters
+# and lockup latches, and through a slice from its scan_in[k] to its scan_out[k].
 proc chain_targets {net} {
     set found {}
     set waiting [list $net]
@@ -513,7 +513,7 @@ proc chain_targets {net} {
                 lappend found [list flop $inst]
             } elseif {[$master getName] eq "gemv_slice" && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
                 lappend found [list slice $inst $index]
-            } elseif {[is_buffer $master] || [is_inverter $master]} {
+            } elseif {[is_buffer $master] || [is_inverter $master] || ([string match DLL* [$master getName]] && $pin eq "D")} {
                 foreach out [$inst getITerms] {
                     if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
                         lappend waiting [$out getNet]
