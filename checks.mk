@@ -150,7 +150,7 @@ check-idle-power: $(CELL_MODELS)/cells.f $(CHECK_TOP_SPEF) $(CHECK_SLICE_SPEF)
 # BAD INPUTS
 # Each check must fail on its example in tests/cases/checks, for the reason given.
 BAD_DIR := $(CHECKS)/bad_inputs
-BAD_INPUTS := bad-slvt bad-xprop bad-scan bad-flat-timing bad-idle-power
+BAD_INPUTS := bad-slvt bad-xprop bad-scan bad-flat-timing bad-idle-power bad-flow
 
 expect_failure = @mkdir -p $(BAD_DIR); { $(2); } > $(BAD_DIR)/$(1).log 2>&1; status=$$?; \
 	grep '^FAIL' $(BAD_DIR)/$(1).log; \
@@ -178,6 +178,15 @@ bad-flat-timing:
 bad-idle-power: THREADS = 1
 bad-idle-power: $(CELL_MODELS)/cells.f
 	$(call expect_failure,$@,python3 scripts/idle_power.py --top-netlist tests/cases/checks/xprop/gemv_engine.v --slice-netlist tests/cases/checks/xprop/gemv_slice.v --top-spef tests/cases/checks/flat/truncated.spef --slice-spef tests/cases/checks/flat/truncated.spef --library $< --layout-command "$(PNR_RUN)" --work $(BAD_DIR)/power,^FAIL idle_power: the .* run failed on the netlists)
+
+bad-flow:
+	$(call expect_failure,$@,python3 scripts/check_flow.py gemv_slice --build tests/cases/checks/flow/bad --pending tests/cases/checks/flow/empty_pending,^FAIL flow/gemv_slice/wiring: 1 wiring faults)
+
+# FLOW CLOSURE
+# The last stage of each level against its bars, misses passing only where signoff/pending lists them.
+check-flow:
+	python3 scripts/check_flow.py gemv_slice
+	python3 scripts/check_flow.py gemv_engine
 
 # The hand-written example with two levels, lockup latches and inverting flops must pass.
 check-scan-example: $(CELL_MODELS)/cells.f
