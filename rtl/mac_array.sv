@@ -74,7 +74,7 @@ module mac_array #(
   end
 
   logic                 pair_valid;
-  logic signed [12:0]   pair_q [4][PAIRS];
+  logic [4*PAIRS*13-1:0] pair_q;        // token t, pair q at 13*(PAIRS*t + q)
   logic [1:0]           pair_part;
   logic [7:0]           pair_row;
   logic [15:0]          pair_scale;
@@ -89,7 +89,9 @@ module mac_array #(
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      pair_q     <= pair_sum;
+      for (int t = 0; t < 4; t++)
+        for (int q = 0; q < PAIRS; q++)
+          pair_q[13*(PAIRS*t + q) +: 13] <= pair_sum[t][q];
       pair_part  <= in_part;
       pair_row   <= in_row;
       pair_scale <= in_scale;
@@ -106,7 +108,7 @@ module mac_array #(
     for (int t = 0; t < 4; t++) begin
       chunk_sum[t] = (pair_part == 2'd0) ? 17'sd0 : signed'(sum_data[17*t +: 17]);
       for (int q = 0; q < PAIRS; q++)
-        chunk_sum[t] = chunk_sum[t] + 17'(pair_q[t][q]);
+        chunk_sum[t] = chunk_sum[t] + 17'(signed'(pair_q[13*(PAIRS*t + q) +: 13]));
     end
   end
 
