@@ -61,9 +61,8 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement, and the RTL ties scan_out low"
 
 # POWER
-# Each slice is drawn at its own M5 supply pins. Until the slice's own full-load
-# run gives its figure, the load is its 12 mW of SRAMs (3 x 3 + 2 x 1.5)
-# plus about 18 mW of standard cells at full load, so the four slices put
-# 120 mW on the top's grid.
+# Each slice is drawn at its own M5 supply pins with the power of its own
+# sign-off run on the workload: 74.7 mW at the typical corner, of which 29.4 mW
+# in its SRAMs, so the four slices put about 300 mW on the top's grid.
 [power]
-macro_mw.gemv_slice = 30.0
+macro_mw.gemv_slice = 75.0
