@@ -58,3 +58,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement, and the RTL ties scan_out low"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["job_code_count[4]", "job_code_count[5]", "job_code_count[6]", "job_code_count[7]",
+         "job_code_count[12]", "job_code_count[13]", "job_code_count[14]", "job_code_count[15]",
+         "job_code_count[21]", "job_code_count[22]", "job_code_count[23]",
+         "job_code_count[30]", "job_code_count[31]", "job_code_count[39]"]
+reason = "a valid table has at most 2^L codes of length L, so the high bits of the shorter lengths' 8-bit count fields are zero whenever START is accepted"
+
+[[allow]]
+what = "unread_input"
+names = ["job_rows[0]", "job_rows[1]", "job_rows[2]", "job_rows[3]"]
+reason = "M is a multiple of 64, so the local row count M/4 is a multiple of 16 and its four low bits are zero whenever START is accepted"
