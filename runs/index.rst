@@ -1,0 +1,142 @@
+Runs
+====
+
+One row a run that reached a stage worth recording. WNS, TNS and hold are in
+ps at SS (hold over SS and FF), from the flow's own timing unless the stage
+says extracted or sign-off; area is the slice's utilization (cells, taps and
+macros over the core) or the engine's placed cell area. The records beside
+this file give the paths, causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - P1
+     - gemv_slice
+     - placement
+     - +12.0
+     - 0
+     -
+     -
+     -
+     - 61.1%
+     - first_placement.rst
+   * - P1
+     - gemv_engine
+     - placement
+     - +36.7
+     - 0
+     -
+     -
+     -
+     -
+     - first_placement.rst
+   * - S1
+     - gemv_slice
+     - clock tree
+     - -44.0
+     - -540.8
+     - 469 ends
+     -
+     -
+     - 62.2%
+     - slice_routing.rst
+   * - S2
+     - gemv_slice
+     - clock tree
+     - -90.8
+     - -5,417.8
+     - +1.2
+     -
+     -
+     - 63.9%
+     - slice_routing.rst
+   * - S3
+     - gemv_slice
+     - clock tree
+     - +0.2
+     - 0
+     - +6.4
+     -
+     -
+     - 63.2%
+     - slice_routing.rst
+   * - S4
+     - gemv_slice
+     - routing, fill failed
+     - -23.5
+     - -579.2
+     - -0.7
+     - 1 edge
+     - 0
+     - 64%
+     - slice_routing.rst
+   * - S5
+     - gemv_slice
+     - final, extracted
+     - -73.9
+     - -484.6
+     - +9.5
+     - 2 edges
+     - 0
+     - 64%
+     - slice_routing.rst
+   * - S6
+     - gemv_slice
+     - stopped in detailed routing
+     - -221.6
+     - -10,071
+     - +10.4
+     - 1 edge
+     -
+     -
+     - slice_routing.rst
+   * - S7
+     - gemv_slice
+     - final, extracted
+     - -11.9
+     - -55.1
+     - +9.9
+     - 0
+     - 3
+     - 64.6%
+     - slice_routing.rst
+   * - S8
+     - gemv_slice
+     - final, GDS, views
+     - -11.9
+     - -55.1
+     - +9.9
+     - 0
+     - 3
+     - 64.6%
+     - slice_routing.rst
+   * - E1, E2
+     - gemv_engine
+     - final, extracted
+     - -91.4
+     - -4,528.7
+     - +5.7
+     - 0
+     - 0
+     -
+     - engine_routing.rst
+   * - SO1
+     - gemv_slice
+     - sign-off of S8
+     - -11.7
+     - -277
+     - +10.1
+     - 0
+     - 4 router, 1 deck
+     - 64.6%
+     - slice_signoff_1.rst
