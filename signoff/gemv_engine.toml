@@ -54,6 +54,11 @@ from = ["u_reg_port.request_write", "u_reg_port.request_addr", "u_reg_port.reque
 reason = "request fields and read value stay stable from request to acknowledge, and are taken only under the synchronized request or answer"
 
 # SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where each scan chain leaves the top for a slice and where it passes from one slice to the next, so that shift holds across the partitions' clock skew"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
