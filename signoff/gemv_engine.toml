@@ -60,10 +60,10 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where each scan chain leaves the top for a slice and where it passes from one slice to the next, so that shift holds across the partitions' clock skew"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement, and the RTL ties scan_out low"
+reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out and the slices' scan_in pins low, which the stitched chains drive, and with scan_en at 0 no flop takes them"
 
 # POWER
 # Each slice is drawn at its own M5 supply pins with the power of its own
