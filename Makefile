@@ -10,7 +10,7 @@ export FLOW_DIR := $(CURDIR)/flow
 export FLOW_HOME
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-slice synth-engine floorplan place cts clock route final gds abstract picture eco clean FORCE
+.PHONY: all synth synth-slice synth-engine floorplan place cts clock route eco-stage final gds abstract picture eco clean FORCE
 
 all: final abstract picture
 
@@ -105,12 +105,13 @@ $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.stamp
 	@mkdir -p $(BUILD)/$(1)/logs
 	$$($(1)_ENV) $$(call run_layout,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/logs/2_floorplan.log)
 
-# Placement, scan chains, clock tree, routing and the final layout each go on from
-# the stage before.
+# Placement, scan chains, clock tree, routing, the ECO on the routed database and
+# the final layout each go on from the stage before.
 $(call layout_stage,$(1),3_place,2_floorplan,place.tcl)
 $(call layout_stage,$(1),4_cts,3_place,clock.tcl)
 $(call layout_stage,$(1),5_route,4_cts,route.tcl)
-$(call layout_stage,$(1),6_final,5_route,final.tcl)
+$(call layout_stage,$(1),5_1_eco,5_route,eco.tcl)
+$(call layout_stage,$(1),6_final,5_1_eco,final.tcl)
 
 # GDS merged with the cells' and blocks' own layouts
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb flow/lib/merge_gds.py $$(BLOCK_GDS_$(1))
@@ -139,12 +140,14 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # SLICE ABSTRACT
 # The slice's LEF and one timing view a corner, each corner in a session of its
 # own, from the routed slice and its extracted wires, and from constraints
-# without set_driving_cell or the scan enable's case analysis. The copy reads
-# its neighbours from the constraints folder.
+# without set_driving_cell, the scan enable's case analysis or the functional
+# mode's setup exceptions on scan paths, so that the views keep the shift arcs.
+# The copy reads its neighbours from the constraints folder.
 $(SLICE_VIEWS)/abstract.sdc: $(SDC_gemv_slice)
 	@mkdir -p $(@D)
 	awk '/\\$$/ { line = line substr($$0, 1, length($$0) - 1); next } \
-	     { line = line $$0; if (line !~ /^[[:space:]]*(set_driving_cell|set_case_analysis .*scan_en)/) print line; line = "" }' $< \
+	     { line = line $$0; if (line !~ /^[[:space:]]*(set_driving_cell|set_case_analysis .*scan_en)/ && \
+	       line !~ /set_false_path -setup -to .*scan_/) print line; line = "" }' $< \
 	  | sed 's|\[file dirname \[info script\]\]|$(CURDIR)/$(<D)|g' > $@
 
 $(SLICE_VIEWS)/abstract.stamp: $(BUILD)/gemv_slice/6_final.odb $(SLICE_VIEWS)/abstract.sdc \
@@ -168,6 +171,7 @@ floorplan: $(foreach level,$(LEVEL),$(BUILD)/$(level)/2_floorplan.odb)
 place: $(foreach level,$(LEVEL),$(BUILD)/$(level)/3_place.odb)
 cts clock: $(foreach level,$(LEVEL),$(BUILD)/$(level)/4_cts.odb)
 route: $(foreach level,$(LEVEL),$(BUILD)/$(level)/5_route.odb)
+eco-stage: $(foreach level,$(LEVEL),$(BUILD)/$(level)/5_1_eco.odb)
 final: $(foreach level,$(LEVEL),$(BUILD)/$(level)/6_final.odb $(BUILD)/$(level)/6_final.gds)
 gds: $(foreach level,$(LEVEL),$(BUILD)/$(level)/6_final.gds)
 abstract: $(SLICE_VIEWS)/gemv_slice.lef
@@ -178,7 +182,7 @@ ECO_STAGE ?= 3_place
 eco:
 	@test -n "$(ECO_SCRIPT)" -a "$(words $(LEVEL))" = 1 || { echo "eco: give one LEVEL and an ECO_SCRIPT"; exit 1; }
 	$($(LEVEL)_ENV) ECO_STAGE=$(ECO_STAGE) ECO_SCRIPT=$(abspath $(ECO_SCRIPT)) \
-	  $(call run_layout,flow/$(LEVEL)/eco.tcl,$(BUILD)/$(LEVEL)/logs/eco_$(basename $(notdir $(ECO_SCRIPT))).log)
+	  $(call run_layout,flow/lib/eco_round.tcl,$(BUILD)/$(LEVEL)/logs/eco_$(basename $(notdir $(ECO_SCRIPT))).log)
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -70,3 +70,19 @@ set_max_delay 714 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_cloc
 set_max_delay 714 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# SCAN PATHS
+# With scan_en at 0 every scan flop captures D, so nothing that reaches an SI pin, a
+# lockup latch, a slice's scan_in pin or a scan_out port is captured or observed
+# here. The lockup latches open on the falling edge, so their paths would be timed
+# as half cycles. Setup on these paths is left to the shift mode, and hold stays
+# checked. The scan flops and lockup latches only exist after the swap and the
+# stitching that follow the floorplan, and synthesis reads this file before them.
+# The SI pins are found at every level, so that the slices' own are found too where
+# both levels are timed flat.
+set scan_inputs [get_pins -quiet {scan_lockup_*/D u_slice*/scan_in*}]
+set scan_inputs [concat $scan_inputs [get_pins -quiet -hierarchical */SI]]
+# Scan data into the SI pins, the lockup latches and the slices' chain inputs only shifts.
+if {[llength $scan_inputs]} { set_false_path -setup -to $scan_inputs }
+# The scan_out ports carry the last stage of each chain, observed in shift only.
+set_false_path -setup -to [get_ports scan_out*]

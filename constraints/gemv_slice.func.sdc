@@ -54,3 +54,14 @@ set_input_delay {*}$outside -max 357 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 357 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# SCAN PATHS
+# With scan_en at 0 every scan flop captures D, so nothing that reaches an SI pin or
+# a scan_out port is captured or observed here. Setup on these paths is left to the
+# shift mode, and hold stays checked. The scan flops only exist after the swap that
+# follows the floorplan, and synthesis reads this file before it.
+set scan_inputs [get_pins -quiet */SI]
+# Scan data into the SI pins, from scan_in and from the previous flop, only shifts.
+if {[llength $scan_inputs]} { set_false_path -setup -to $scan_inputs }
+# The scan_out ports carry the last flop of each chain, observed in shift only.
+set_false_path -setup -to [get_ports scan_out*]

@@ -20,6 +20,7 @@ attach_macro_clocks $sram_clocks
 set ::clock_tree_built 1
 load_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+tighten_output_hold
 report_clock_skew -digits 1 > $report_dir/4_cts.skew.txt
 
 # REPAIR

@@ -6,6 +6,7 @@ load_stage 4_cts
 set ::clock_tree_built 1
 load_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+tighten_output_hold
 set_wire_estimates
 set_dont_use $kit_dont_use
 run_hook route
@@ -43,3 +44,8 @@ estimate_parasitics -placement
 report_stage 5_route
 save_stage 5_route
 post_status 5_route [route_overflow 5_route] $drc
+
+# The ECO stage times the routed engine on these wires. Extraction comes after the
+# database is saved, since it drops the router's patches.
+extract_parasitics -ext_model_file $kit_rc_rules
+write_spef $build_dir/5_route.spef

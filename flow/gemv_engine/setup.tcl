@@ -84,3 +84,27 @@ set clock_buffers BUFx12_ASAP7_75t_L
 set clock_max_skew 30
 set timing_corners {SS FF}
 set hold_margin 10
+
+# ECO ON THE ROUTED ENGINE
+# As in the slice: threshold swaps first with a setup margin for sign-off's own
+# extraction, hold buffers off late paths while 5 ps of FF hold stay in hand, and
+# hold repair that mends misses alone.
+set eco_setup_margin 5
+set eco_hold_reserve 5
+set eco_hold_margin -0.5
+
+# OUTPUT HOLD
+# The engine's own constraints count port budgets from the mean clock arrival of
+# the top's registers. Timed flat, with the slices' registers among the sinks, that
+# mean lies later at FF (by about 80 ps on the first routed engine), and the result
+# outputs missed hold there by up to 15.6 ps. After the tree the flow asks 20 ps more
+# hold of the outputs on clk than the constraints do, so that they also hold against
+# the flat mean. At SS the flat mean lies earlier instead, and 25 ps of it made
+# r_tdata[39] miss setup there by 2.7 ps.
+set output_hold_extra 20
+set core_outputs {w_tready a_ready r_tdata* r_tvalid r_tlast idle}
+
+proc tighten_output_hold {} {
+    global output_hold_extra core_outputs
+    set_output_delay {*}[at_mean_arrival clk] -min [expr {-$output_hold_extra}] [get_ports $core_outputs]
+}

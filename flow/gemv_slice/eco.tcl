@@ -1,27 +1,70 @@
 source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/lib/eco.tcl
 source $::env(FLOW_DIR)/gemv_slice/setup.tcl
 
-# An ECO round: the edits of ECO_SCRIPT on a saved stage, legalized and timed, and
-# saved under the stage's name with the ECO's name behind it.
-set stage $::env(ECO_STAGE)
-set eco [file rootname [file tail $::env(ECO_SCRIPT)]]
-
-load_kit SS
-load_stage $stage
+# The routed slice is mended in place: the last setup and hold misses are repaired on
+# the extracted wires of 5_route, and cells at the router's markers are resized or
+# moved. Only the nets that these edits touch are routed again.
+load_kit $timing_corners
+load_stage 5_route
+set ::clock_tree_built 1
+load_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 set_wire_estimates
 set_dont_use $kit_dont_use
-if {[string match 4_* $stage]} {
-    set ::clock_tree_built 1
-    load_constraints $::env(SDC_FILE)
-    set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_spef $build_dir/5_route.spef
+report_stage 5_1_eco.before
+
+set before [cell_snapshot]
+global_route -start_incremental
+
+# TIMING ON EXTRACTED WIRES
+# Threshold swaps come first, since they need no new wires. Only if ends still miss
+# setup do hold buffers come off and cells change size, and the nets they touch are
+# routed again. Setup repair keeps hold. The hold margin is just under zero, so that
+# hold repair mends ends that miss on these wires and pads none that meet.
+repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin
+if {[sta::worst_slack -max] < 0} {
+    trim_hold_buffers $eco_hold_reserve
+    repair_timing -setup
+}
+if {[sta::worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin
 }
 
-# EDITS
-source $::env(ECO_SCRIPT)
+# ROUTER MARKERS
+set drc_file $report_dir/5_route.drc.rpt
+set drc [count_drc $drc_file]
+mend_markers $drc_file
 
-# LEGALIZE
-detailed_placement
-check_placement
-estimate_parasitics -placement
-report_stage ${stage}_$eco
-save_stage ${stage}_$eco
+# LEGALIZE AND ROUTE THE CHANGES
+# A few markers can be left where the new wires crowd in. Their cells are mended in
+# the same way, at most twice.
+foreach round {1 2 3} {
+    if {![llength [touched_nets $before]]} {
+        puts "5_1_eco: no wires to change"
+        break
+    }
+    legalize_edits $before
+    set drc_file $report_dir/5_1_eco.$round.drc.rpt
+    set drc [route_edits $before $drc_file]
+    puts "5_1_eco: router violations $drc after round $round"
+    if {$drc == 0 || $round == 3} {
+        break
+    }
+    set before [cell_snapshot]
+    global_route -start_incremental
+    mend_markers $drc_file
+}
+file copy -force $drc_file $report_dir/5_1_eco.drc.rpt
+
+save_stage 5_1_eco
+
+# The stage is reported on its own extracted wires, written after the database as in
+# the routing stage.
+extract_parasitics -ext_model_file $kit_rc_rules
+write_spef $build_dir/5_1_eco.spef
+read_spef $build_dir/5_1_eco.spef
+report_stage 5_1_eco
+post_status 5_1_eco [route_overflow 5_route] $drc

@@ -50,6 +50,12 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 remove_idle_ties
 write_scan_chains $build_dir/scan_chains.txt $chains
 
+# PORT BUFFERS
+# Every port that switches gets a buffer beside its pin, after stitching, which
+# drives the scan_out ports. The clock port and constant ports are left out.
+buffer_ports -inputs
+buffer_ports -outputs
+
 # DESIGN RULES
 estimate_parasitics -placement
 repair_design

@@ -43,3 +43,8 @@ estimate_parasitics -placement
 report_stage 5_route
 save_stage 5_route
 post_status 5_route [route_overflow 5_route] $drc
+
+# The ECO stage times the routed slice on these wires. Extraction comes after the
+# database is saved, since it drops the router's patches.
+extract_parasitics -ext_model_file $kit_rc_rules
+write_spef $build_dir/5_route.spef

@@ -69,3 +69,16 @@ set clock_buffers BUFx12_ASAP7_75t_L
 set clock_max_skew 30
 set timing_corners {SS FF}
 set hold_margin 10
+
+# ECO ON THE ROUTED SLICE
+# The routed slice is repaired on extracted wires, which leave only the routes of the
+# nets that change to come. Hold repair there mends misses alone: a margin of 0 or
+# more also pads every end that meets narrowly, 320 buffers on the slice.
+set eco_hold_margin -0.5
+
+# FF hold slack that each end keeps when hold buffers come off a late path
+set eco_hold_reserve 5
+
+# Threshold swaps on the extracted wires aim this far past the clock, for what
+# sign-off's own extraction and timing may differ by.
+set eco_setup_margin 5
