@@ -558,27 +558,41 @@ column 100 um wide, the block is ``2h + 12`` high and ``2w + 120`` wide. The
 ratio of 1.6 gives ``w = 1.6h - 50.4`` and
 ``h = (50.4 + sqrt(50.4^2 + 6.4 A)) / 3.2``.
 
-====================================  ============  ==================
+====================================  ============  ========================
 Quantity                              Plan          First synthesis
-====================================  ============  ==================
-``A_cells`` (70,000 cells at 0.135)   9,430 um²     *not yet run*
-slice area ``A``                      23,910 um²    *not yet run*
-slice w x h                           172 x 139 um  *not yet run*
-block                                 464 x 290 um  *not yet run*
-====================================  ============  ==================
+====================================  ============  ========================
+``A_cells``                           9,430 um²     11,600 um² (60,339 cells
+                                                    and 4,067 taps)
+slice area ``A``                      23,910 um²    27,513 um² (core)
+slice w x h                           172 x 139 um  185.28 x 149.04 um
+block                                 464 x 290 um  491.52 x 307.2 um
+====================================  ============  ========================
 
-The right-hand column is filled in from the first synthesis, and the outline
-is then re-derived and frozen with the targets.
+The first synthesis gave 60,339 cells a slice, whose cell and tap area came
+out higher than the plan's 0.135 um² a cell. The outline was re-derived from
+it at 60.0% and frozen with the RTL. The flow keeps a 9.12 um channel between
+north and south, 10.08 um gaps beside the column and a column 100.8 um wide,
+all on the placement grid.
 
-========================  ===============  ================  ==========
-Region                    Revision A, x    Revision B, x     y
-========================  ===============  ================  ==========
-``u_slice0`` (R0)         0 to 172         0 to 163.8        151 to 290
-``u_slice2`` (R0)         0 to 172         0 to 163.8        0 to 139
-top column                182 to 282       170.4 to 270.4    0 to 290
-``u_slice1`` (MY)         292 to 464       277 to 440.8      151 to 290
-``u_slice3`` (MY)         292 to 464       277 to 440.8      0 to 139
-========================  ===============  ================  ==========
+Revision B takes 5% of the width, 24.58 um, for the neighbour's strip. The
+column and channel do not shrink, so the slices and the gaps beside the
+column take the cut: each slice narrows by 8.81 um to 176.47 um and the gaps
+close from 10.08 to 6.6 um, which moves the column 12.29 um west. At the
+floorplan a slice then sits at 63.0%. Placement repair, hold buffers and the
+clock tree added 4.3 points to revision A's slice (64.3% in the final
+layout), so revision B's slice would reach about 67.5% unless the hold
+padding on its input ports shrinks, against the limit of 66%. This is the
+main risk of revision B, which has not been laid out.
+
+========================  ===================  ===================  ===============
+Region                    Revision A, x (um)   Revision B, x (um)   y (um)
+========================  ===================  ===================  ===============
+``u_slice0`` (R0)         0 to 185.28          0 to 176.47          158.16 to 307.2
+``u_slice2`` (R0)         0 to 185.28          0 to 176.47          0 to 149.04
+top column                195.36 to 296.16     183.07 to 283.87     0 to 307.2
+``u_slice1`` (MY)         306.24 to 491.52     290.47 to 466.94     158.16 to 307.2
+``u_slice3`` (MY)         306.24 to 491.52     290.47 to 466.94     0 to 149.04
+========================  ===================  ===================  ===============
 
 In a slice the data flows from the die edge toward the column. The stream
 buffers and chunk tables sit along the die edge (126 of its 139 um) with the
