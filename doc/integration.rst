@@ -2,7 +2,7 @@ Integration notes for gemv_engine
 =================================
 
 ``gemv_engine`` is delivered as a hard macro in two revisions with the same
-logic. Revision A is 464 x 290 um. Revision B is 440.8 x 290 um and leaves a
+logic. Revision A is 491.52 x 307.2 um. Revision B is 466.94 x 307.2 um and leaves a
 strip along the east edge to the vector unit. The chip places 16 engines.
 Ports, registers and their protocols are defined in *Interface of
 gemv_engine*, and the derivation of the sizes and budgets below is in
@@ -118,26 +118,31 @@ idle engine with ``clk`` running is accepted within 4 cycles.
 Revision B
 ----------
 
-Revision B gives the vector unit to the east a strip 23.2 um wide (5% of the
-block's width) over the full height of 290 um, at x = 440.8 to 464 um of
-revision A's footprint. Each slice is 8.2 um narrower, at 63.0% utilization
-against a limit of 66%. Both revisions are delivered until the strip is
-approved, and a script compares their pins for drift.
+Revision B gives the vector unit to the east a strip 24.58 um wide (5% of
+the block's width) over the full height of 307.2 um, at x = 466.94 to
+491.52 um of revision A's footprint. Each slice is 8.81 um narrower, at 63.0%
+utilization at the floorplan against a limit of 66%. Both revisions are
+delivered until the strip is approved, and a script compares their pins for
+drift. Revision B has not been laid out yet.
 
 Status of the figures
 ---------------------
 
-No layout has been built yet, so every figure in this note comes from the
-plan.
+Both levels of revision A have been placed, routed and streamed to GDS. The
+figures below say where each stands.
 
 =============================================  ===============================
 Figure                                         Status
 =============================================  ===============================
-outline of both revisions                      plan, re-derived after the
-                                               first synthesis
-pin layers and positions                       plan
-timing of SRAM paths                           estimate at every stage
-power, current and IR drop                     estimate, not yet measured
-scan chain length                              estimate until stitched
+outline and pins of revision A                 from the routed layouts
+outline of revision B                          re-derived, not laid out
+timing of SRAM paths                           estimate at every stage, since
+                                               the SRAM views are typical only
+slice power and IR drop                        measured by sign-off on the
+                                               workload: 74.7 mW, 0.62%
+top IR drop                                    measured: 3.77% against 1.0%,
+                                               open
+scan chain length                              from the stitched layouts: 16
+                                               chains of 1,194 flops a slice
 pin comparison of the two revisions            not yet run
 =============================================  ===============================
