@@ -125,6 +125,7 @@ check-flat-timing: THREADS = $(CHECK_THREADS)
 check-flat-timing: $(CHECK_TOP_SPEF) $(CHECK_SLICE_SPEF)
 	$(call need_file,flat_timing,$(CHECK_TOP_NETLIST),netlist of gemv_engine)
 	$(call need_file,flat_timing,$(CHECK_SLICE_NETLIST),netlist of gemv_slice)
+	@mkdir -p $(FLAT_DIR)
 	@echo "flat_timing: $(CHECK_TOP_NETLIST) with four copies of $(CHECK_SLICE_NETLIST)"
 	@failed=0; for session in $(FLAT_SESSIONS); do \
 	  FLAT_TASK=timing FLAT_MODE=$${session%_*} FLAT_CORNER=$${session#*_} \
