@@ -40,8 +40,13 @@ finished.
 
 Passed: lock, size, design, crossings, grid, placement, bench, parasitics,
 corners, coverage, macros, power, lvs, routing, exceptions, clocks,
-constrained, sdc, gatesim and mutants (26 of 30 and 16 of 20 or better, with
-survivors listed in the run's notes).
+constrained, sdc, gatesim and mutants. In the run of coverage and mutants on
+the frozen RTL, lines reached 98.9% (1,413 of 1,429) and branches 98.1% (561
+of 572); 29 of 30 mutants and 17 of 20 control mutants were caught, one of
+each proved equivalent. The survivors of the draw are open: a decoder-busy
+bit in a slice's control, the distributor's flush push on a held last beat,
+the slice's done pulse under a clear, and the fetch's entry request under a
+clear. Each needs a sharper test.
 
 The IR result bears out the second review's fifth case: once the slices'
 own load is stated, the top's grid is far from its share. The grid is being
