@@ -40,13 +40,16 @@ finished.
 
 Passed: lock, size, design, crossings, grid, placement, bench, parasitics,
 corners, coverage, macros, power, lvs, routing, exceptions, clocks,
-constrained, sdc, gatesim and mutants. In the run of coverage and mutants on
-the frozen RTL, lines reached 98.9% (1,413 of 1,429) and branches 98.1% (561
-of 572); 29 of 30 mutants and 17 of 20 control mutants were caught, one of
-each proved equivalent. The survivors of the draw are open: a decoder-busy
-bit in a slice's control, the distributor's flush push on a held last beat,
-the slice's done pulse under a clear, and the fetch's entry request under a
-clear. Each needs a sharper test.
+constrained, sdc, gatesim and mutants. An earlier run of coverage and mutants
+alone, on the RTL just before the freeze, gave 98.9% of lines (1,413 of
+1,429), 98.1% of branches (561 of 572), 29 of 30 mutants and 17 of 20 control
+mutants caught. In this run on the frozen RTL the mutants check passed with
+one survivor in the general draw and three in control logic, which are open
+and need sharper tests: a decoder-busy bit of a slice's control
+(``rtl/gemv_slice.sv:308``), the distributor's flush push on a held last beat
+(``rtl/weight_distributor.sv:168``), the slice's done pulse under a clear
+(``rtl/slice_ctrl.sv:219``) and the fetch's entry request under a clear
+(``rtl/chunk_fetch.sv:173``).
 
 The IR result bears out the second review's fifth case: once the slices'
 own load is stated, the top's grid is far from its share. The grid is being
