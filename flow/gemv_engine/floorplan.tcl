@@ -77,6 +77,110 @@ connect_gate_test_enables scan_en
 tapcell -distance $tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# BLOCK FEEDS
+# The drop analysis draws a slice's current at the middle of each of its M5 supply
+# straps, which are too narrow to carry it along to the vias of the top's M6. Each
+# strap therefore gets a stack at its middle: a pad on M6, a bar on M7 that runs
+# into the net's M8 strap beside the slice's centre line, and the cut arrays
+# between them. VSS has the M8 strap below the line and VDD the one above it.
+
+# Via of an array of cuts, centred on its origin, with metal boxes of the given
+# size on the layers below and above
+proc feed_via {name cut columns rows pitch_x pitch_y cut_x cut_y below below_size above above_size} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set via [$block findVia $name]
+    if {$via ne "NULL"} {
+        return $via
+    }
+    set via [odb::dbVia_create $block $name]
+    foreach {layer size} [list $below $below_size $above $above_size] {
+        lassign $size width height
+        odb::dbBox_create $via [$tech findLayer $layer] \
+            [ord::microns_to_dbu [expr {-$width / 2.0}]] [ord::microns_to_dbu [expr {-$height / 2.0}]] \
+            [ord::microns_to_dbu [expr {$width / 2.0}]] [ord::microns_to_dbu [expr {$height / 2.0}]]
+    }
+    set x0 [expr {-($columns - 1) * $pitch_x / 2.0}]
+    set y0 [expr {-($rows - 1) * $pitch_y / 2.0}]
+    for {set column 0} {$column < $columns} {incr column} {
+        for {set row 0} {$row < $rows} {incr row} {
+            set x [expr {$x0 + $column * $pitch_x}]
+            set y [expr {$y0 + $row * $pitch_y}]
+            odb::dbBox_create $via [$tech findLayer $cut] \
+                [ord::microns_to_dbu [expr {$x - $cut_x / 2.0}]] [ord::microns_to_dbu [expr {$y - $cut_y / 2.0}]] \
+                [ord::microns_to_dbu [expr {$x + $cut_x / 2.0}]] [ord::microns_to_dbu [expr {$y + $cut_y / 2.0}]]
+        }
+    }
+    return $via
+}
+
+# Cuts that fit a side, at a pitch, with a margin at each end
+proc cut_count {side cut pitch margin} {
+    return [expr {int(($side - 2 * $margin - $cut) / $pitch + 1e-6) + 1}]
+}
+
+proc add_block_feeds {master pad_width pad_height feed_gap bar_overlap} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [ord::microns_to_dbu 1]
+    set m6 [$tech findLayer M6]
+    set m7 [$tech findLayer M7]
+
+    # Cuts keep the deck's 45 nm spacing. The 0.12 um M5 strap takes two columns.
+    set pitch 0.078
+    set v5 [feed_via block_feed_v5 V5 2 [cut_count $pad_height 0.032 $pitch 0.03] 0.072 $pitch 0.024 0.032 \
+        M5 [list 0.12 $pad_height] M6 [list $pad_width $pad_height]]
+    set v6 [feed_via block_feed_v6 V6 [cut_count $pad_width 0.032 $pitch 0.03] [cut_count $pad_height 0.032 $pitch 0.03] \
+        $pitch $pitch 0.032 0.032 M6 [list $pad_width $pad_height] M7 [list $pad_width $pad_height]]
+    set v7 [feed_via block_feed_v7 V7 [cut_count $pad_width 0.032 $pitch 0.03] [cut_count $bar_overlap 0.032 $pitch 0.03] \
+        $pitch $pitch 0.032 0.032 M7 [list $pad_width $bar_overlap] M8 [list $pad_width $bar_overlap]]
+
+    set half_width [expr {round($pad_width * $dbu / 2)}]
+    set half_height [expr {round($pad_height * $dbu / 2)}]
+    set gap [expr {round($feed_gap * $dbu / 2)}]
+    set overlap [expr {round($bar_overlap * $dbu)}]
+    set stacks 0
+    foreach inst [$block getInsts] {
+        set cell [$inst getMaster]
+        if {[$cell getName] ne $master} {
+            continue
+        }
+        set box [$inst getBBox]
+        set orientation [$inst getOrient]
+        if {$orientation ni {R0 MY}} {
+            error "floorplan: no feeds for [$inst getName] in $orientation"
+        }
+        set mirrored [expr {$orientation eq "MY"}]
+        foreach net_name {VDD VSS} side {1 -1} {
+            set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+            foreach mpin [[$cell findMTerm $net_name] getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    if {[[$shape getTechLayer] getName] ne "M5"} {
+                        continue
+                    }
+                    set middle [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                    set x [expr {$mirrored ? [$box xMax] - $middle : [$box xMin] + $middle}]
+                    set y [expr {[$box yMin] + ([$shape yMin] + [$shape yMax]) / 2}]
+
+                    # Pad on M6, bar on M7 from the pad into the feed strap
+                    odb::dbSBox_create $wire $m6 [expr {$x - $half_width}] [expr {$y - $half_height}] \
+                        [expr {$x + $half_width}] [expr {$y + $half_height}] STRIPE
+                    set bar_start [expr {$y - $side * $half_height}]
+                    set bar_end [expr {$y + $side * ($gap + $overlap)}]
+                    odb::dbSBox_create $wire $m7 [expr {$x - $half_width}] [expr {min($bar_start, $bar_end)}] \
+                        [expr {$x + $half_width}] [expr {max($bar_start, $bar_end)}] STRIPE
+
+                    odb::dbSBox_create $wire $v5 $x $y STRIPE
+                    odb::dbSBox_create $wire $v6 $x $y STRIPE
+                    odb::dbSBox_create $wire $v7 $x [expr {$y + $side * ($gap + $overlap / 2)}] STRIPE
+                    incr stacks
+                }
+            }
+        }
+    }
+    puts "block feeds: $stacks stacks on $master"
+}
+
 # POWER GRID
 # The vias of M6 to M7 and M8 to M9 are spread out to keep the kit's cut spacing.
 connect_supplies
@@ -84,8 +188,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 dict for {layer strap} $grid {
-    lassign $strap width pitch offset
-    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
+    lassign $strap width pitch offset spacing
+    set pair [expr {$spacing eq "" ? {} : [list -spacing $spacing]}]
+    add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset {*}$pair
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -98,6 +203,7 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells [list $slice_ma
 add_pdn_connect -grid slices -layers {M5 M6}
 add_sram_grid $macro_halo
 pdngen
+add_block_feeds $slice_master {*}$feed_pad $feed_gap $feed_overlap
 check_power_grid -net VDD
 check_power_grid -net VSS
 

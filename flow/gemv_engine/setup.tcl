@@ -50,16 +50,32 @@ set south_pins {r_tdata r_tvalid r_tready r_tlast}
 
 # TAPS AND GRID
 # Rails and M5 straps serve the column's cells, M6 to M9 the whole die. M6 meets
-# the slices' M5 supply, and M8 and M9 carry supply alone.
+# the slices' M5 supply, and M8 and M9 carry supply alone. Each strap is given as
+# width, pitch, offset of the first (VSS) strap's centre from the core's corner and,
+# where VDD does not lie half a pitch on, the gap between the pair.
 set tap_distance 20
 set rail_width 0.018
 set grid {
     M5 {0.12 4.32 1.08}
-    M6 {0.288 5.4 0.54}
-    M7 {0.544 10.8 2.7}
-    M8 {1.6 21.6 5.4}
-    M9 {1.6 21.6 5.4}
+    M6 {0.288 5.4 4.83}
+    M7 {0.544 10.8 1.68 1.616}
+    M8 {2.0 19.77 13.44 1.0}
+    M9 {1.6 10.8 2.7}
 }
+
+# Each slice is fed at the middle of its M5 supply straps, on its centre line at
+# 74.52 um above its edge. The M8 pairs repeat every 19.77 um, an eighth of the
+# distance between the two rows' centre lines, so that a VSS and a VDD strap lie
+# 0.5 um either side of both lines. The gap of 1 um is the kit's spacing for M8
+# straps of 2 um along the whole die. The feed stacks there have pads of 0.608 um
+# on M6 and bars of 0.608 um on M7 that reach 1 um into the M8 strap. The deck
+# allows at most 0.64 um across either layer, in odd multiples of 32 nm.
+# Both M7 straps lie 1.68 um past a multiple of 2.16 um, 2.16 um apart, in the
+# gaps between the bars of either slice orientation. M6 keeps 0.78 um from
+# both centre lines, clear of the pads.
+set feed_pad {0.608 0.608}
+set feed_gap 1.0
+set feed_overlap 1.0
 
 # ROUTING
 # Signals route up to M7, and M8 and M9 carry supply alone.
