@@ -140,3 +140,43 @@ this file give the paths, causes and fixes.
      - 4 router, 1 deck
      - 64.6%
      - slice_signoff_1.rst
+   * - C1 to C4
+     - gemv_slice
+     - closure, final with ECO
+     - +1.4
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 64.3%
+     - slice_signoff_2.rst
+   * - E3 to E7
+     - gemv_engine
+     - closure, final with ECO
+     - +9.4
+     - 0
+     - +9.8
+     - 0
+     - 0
+     -
+     - engine_signoff_1.rst
+   * - G1
+     - gemv_engine
+     - final with the new grid
+     - +5.2
+     - 0
+     - +8.3
+     - 0
+     - 0
+     -
+     - README (IR drop)
+   * - SO2
+     - gemv_slice
+     - sign-off of C4
+     - +2.4
+     - 0
+     - +9.1
+     - 0
+     - 0 router, 2 deck
+     - 64.3%
+     - slice_signoff_2.rst
