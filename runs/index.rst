@@ -180,3 +180,13 @@ this file give the paths, causes and fixes.
      - 0 router, 2 deck
      - 64.3%
      - slice_signoff_2.rst
+   * - SO3
+     - gemv_engine
+     - sign-off of G1
+     - +8.8
+     - 0
+     - +8.8
+     - 0
+     - 0 router, 1 deck
+     -
+     - engine_signoff_2.rst
