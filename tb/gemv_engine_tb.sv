@@ -959,6 +959,43 @@ module gemv_engine_tb;
     $display("FIGURE busy_end_ns %0.3f", result_last_ns);
   endtask
 
+  // The next job's stream arrives after the current job's stream has been decoded, while its
+  // results are held back, and its first header beat has an offset fault. The fault belongs to
+  // the next job only. The current job has more rows than the result FIFOs hold, so every
+  // slice still has rows to drain.
+  task automatic held_faulty_stream();
+    job_t current;
+    job_t next;
+    int unsigned first_beat;
+
+    read_case("k32_m1024", current);
+    read_case("err_offset_early", next);
+    configure(current);
+    load_activations(current);
+    expect_results(current);
+    result_stall_percent = 100;
+    start_job(current);
+    push_stream(current);
+    wait_stream_sent();
+    repeat (1500)
+      @(posedge clk);
+
+    first_beat = weight_accepted;
+    push_stream(next);
+    while (weight_accepted < first_beat + 8)
+      @(posedge clk);
+    repeat (100)
+      @(posedge clk);
+    result_stall_percent = 0;
+    finish_job(current, 1'b0, 1'b0);
+
+    configure(next);
+    load_activations(next);
+    expect_results(next);
+    start_job(next);
+    finish_error_job(next);
+  endtask
+
   task automatic test_errors();
     string names [5];
     names = '{"err_unequal", "err_offset", "err_table", "err_dims", "err_segment"};
@@ -966,6 +1003,8 @@ module gemv_engine_tb;
       run_error_job(names[i]);
       run_job("small_a", i % 2 == 1, 1'b0, 1'b0);
     end
+    held_faulty_stream();
+    run_job("small_a", 1'b0, 1'b0, 1'b0);
   endtask
 
   task automatic register_fields();
@@ -1281,6 +1320,7 @@ module gemv_engine_tb;
         run_job("one_round", 1'b0, 1'b1, 1'b0);
         run_job("full_segment", 1'b1, 1'b1, 1'b0);
         run_job("header_first", 1'b0, 1'b1, 1'b0);
+        run_job("slice_serial", 1'b1, 1'b1, 1'b0);
       end
       "codes": begin
         run_job("long_codes", 1'b1, 1'b1, 1'b0);

@@ -70,7 +70,22 @@ def finish(case, rng, weights, scales, counts, symbols, set_rounds, order="prefe
     sets = packer.build_sets(weights, scales, case.rows, case.columns, words, set_rounds)
     if edit is not None:
         edit(sets)
-    case.stream = packer.stream_words(sets, order)
+    if order == "slice_serial":
+        case.stream = slice_serial_words(sets)
+    else:
+        case.stream = packer.stream_words(sets, order)
+
+
+def slice_serial_words(sets):
+    """Each set as the whole segment of slice 0, then of slice 1, 2 and 3."""
+    words = []
+    for segments in sets:
+        for segment in segments:
+            segment.check_limits()
+            beats = packer.segment_beats(segment.header_beats(), segment.payload_beats(), segment.offsets, "preferred")
+            for index, (data, header) in enumerate(beats):
+                words.append(packer.beat_word(data, int(index == len(beats) - 1), segment.slice, header, int(not words)))
+    return words
 
 
 def fixed_table(counts, rng, first=None):
@@ -136,6 +151,12 @@ def case_one_round():
 def case_header_first():
     case = Case("header_first", "Every segment sends its header beats before its payload beats, which decodes correctly at a lower rate (M = 128, K = 256).", 128, 256)
     coded_job(case, random.Random(5), [16], order="header_first")
+    return case
+
+
+def case_slice_serial():
+    case = Case("slice_serial", "Every set sends the whole segment of slice 0, then those of slices 1, 2 and 3, so slice 0 runs ahead and its decoders wait on full chunk buffers (M = 64, K = 1,024).", 64, 1024)
+    coded_job(case, random.Random(16), [16, 16], order="slice_serial")
     return case
 
 
@@ -263,6 +284,23 @@ def case_err_offset():
     return case
 
 
+def case_err_offset_early():
+    case = Case("err_offset_early", "In set 0, header entries 2 and 3 of slice 0 are swapped, so entry 3 has an offset below that of entry 2 and the job stops with OFFSET_BEHIND (M = 64, K = 256).", 64, 256)
+    rng = random.Random(17)
+
+    def swap(sets):
+        offsets = sets[0][0].offsets
+        offsets[2], offsets[3] = offsets[3], offsets[2]
+
+    sigma = packer.sigma_for_rate(2.97)
+    weights = packer.random_matrix(rng, case.rows, case.columns, packer.gaussian_weights(sigma))
+    counts, symbols = packer.canonical_table(packer.limited_lengths(histogram_of(weights)), rng)
+    scales = packer.random_scales(rng, case.rows, case.columns)
+    finish(case, rng, weights, scales, counts, symbols, [4, 4], edit=swap)
+    case.expect_cause = gemv_model.OFFSET_BEHIND
+    return case
+
+
 def case_err_segment():
     case = Case("err_segment", "The segment of slice 1 in set 0 has 33 header beats, so the job stops with BAD_SEGMENT (M = 64, K = 1,024).", 64, 1024)
     rng = random.Random(12)
@@ -317,9 +355,11 @@ CASES = [
     case_long_codes,
     case_one_length,
     case_uneven_set,
+    case_slice_serial,
     case_fp_specials,
     case_err_unequal,
     case_err_offset,
+    case_err_offset_early,
     case_err_table,
     case_err_dims,
     case_err_segment,
