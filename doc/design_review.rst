@@ -150,8 +150,9 @@ current RTL or layout, with its result.
      - serious
      - The preferred order interleaves the segments in proportion to their
        lengths.
-     - uneven run with the throughput goal: 62.65 weights a cycle over eight
-       uneven sets, below 63.4, so still open and listed in signoff/pending
+     - uneven run with the throughput goal: 63.70 weights a cycle over eight
+       uneven sets of 160 and 117 beats (sign-off's bench at commit
+       ``ca88ef4``); passes
    * - C5
      - The top's IR analysis had no load for the four slices, so its drop
        was understated.
@@ -159,9 +160,9 @@ current RTL or layout, with its result.
      - The top's sign-off configuration gives each ``gemv_slice`` its
        full-load power, drawn at its M5 supply pins, and the M8 and M9 grid
        is sized for it.
-     - the top's sign-off configuration states 30 mW for each slice, an
-       estimate until the slice's own full-load figure replaces it; the top's
-       ir check has not run yet (planned)
+     - the top's sign-off configuration gives each slice 75 mW, above the
+       slice's own full-load figure of 74.1 mW; the top's ir check read 0.87%
+       against its 1.0% share (runs/engine_signoff_2.rst); passes
 
 Found consistent in the same readings: the memory count, the segment and
 header sizes, the 17-bit chunk sum, the bank mapping at K = 8,192, the
