@@ -36,7 +36,7 @@ report_stage 5_global_route
 check_antennas
 
 # DETAILED ROUTE
-detailed_route -output_drc $report_dir/5_route.drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer
+detailed_route -output_drc $report_dir/5_route.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 set drc [count_drc $report_dir/5_route.drc.rpt]
 puts "5_route: router violations $drc"
 

@@ -52,6 +52,11 @@ set strap_offset 0.54
 set signal_layers M2-M5
 set clock_layers M4-M5
 set top_layer M5
+# The detailed router draws no wires of its own on M1 and reaches the cells' M1 pins
+# by vias from M2 only: a router wire on M1 that crosses or widens a pin's M1 where
+# the cell has a V0 breaks the deck's rule that a V0 be as wide as its M1 across the
+# wire (V0.M1.AUX.3), which the router's own rules do not hold.
+set bottom_layer M2
 set route_adjustment 0.25
 
 # PLACEMENT

@@ -160,7 +160,7 @@ proc legalize_edits {before} {
 
 # The nets that the edits touched lose their wires and are routed again.
 proc route_edits {before drc_file} {
-    global top_layer
+    global top_layer bottom_layer
     set nets [touched_nets $before]
     foreach net $nets {
         set wire [$net getWire]
@@ -170,7 +170,7 @@ proc route_edits {before drc_file} {
     }
     puts "eco: [llength $nets] nets routed again"
     global_route -end_incremental
-    detailed_route -output_drc $drc_file -bottom_routing_layer M1 -top_routing_layer $top_layer
+    detailed_route -output_drc $drc_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
     return [count_drc $drc_file]
 }
 
