@@ -267,13 +267,11 @@ def case_err_unequal():
     return case
 
 
-def case_err_offset():
-    case = Case("err_offset", "In set 0, header entry 6 of slice 2 has an offset below that of entry 5, so the job stops with OFFSET_BEHIND (M = 64, K = 256).", 64, 256)
-    rng = random.Random(11)
-
+def offset_fault_job(case, rng, slice_number, entry):
+    """A job whose set 0 swaps header entries ENTRY and ENTRY + 1 of one slice."""
     def swap(sets):
-        offsets = sets[0][2].offsets
-        offsets[5], offsets[6] = offsets[6], offsets[5]
+        offsets = sets[0][slice_number].offsets
+        offsets[entry], offsets[entry + 1] = offsets[entry + 1], offsets[entry]
 
     sigma = packer.sigma_for_rate(2.97)
     weights = packer.random_matrix(rng, case.rows, case.columns, packer.gaussian_weights(sigma))
@@ -282,23 +280,16 @@ def case_err_offset():
     finish(case, rng, weights, scales, counts, symbols, [4, 4], edit=swap)
     case.expect_cause = gemv_model.OFFSET_BEHIND
     return case
+
+
+def case_err_offset():
+    case = Case("err_offset", "In set 0, header entry 6 of slice 2 has an offset below that of entry 5, so the job stops with OFFSET_BEHIND (M = 64, K = 256).", 64, 256)
+    return offset_fault_job(case, random.Random(11), 2, 5)
 
 
 def case_err_offset_early():
     case = Case("err_offset_early", "In set 0, header entries 2 and 3 of slice 0 are swapped, so entry 3 has an offset below that of entry 2 and the job stops with OFFSET_BEHIND (M = 64, K = 256).", 64, 256)
-    rng = random.Random(17)
-
-    def swap(sets):
-        offsets = sets[0][0].offsets
-        offsets[2], offsets[3] = offsets[3], offsets[2]
-
-    sigma = packer.sigma_for_rate(2.97)
-    weights = packer.random_matrix(rng, case.rows, case.columns, packer.gaussian_weights(sigma))
-    counts, symbols = packer.canonical_table(packer.limited_lengths(histogram_of(weights)), rng)
-    scales = packer.random_scales(rng, case.rows, case.columns)
-    finish(case, rng, weights, scales, counts, symbols, [4, 4], edit=swap)
-    case.expect_cause = gemv_model.OFFSET_BEHIND
-    return case
+    return offset_fault_job(case, random.Random(17), 0, 2)
 
 
 def case_err_segment():
