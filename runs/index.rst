@@ -190,3 +190,73 @@ this file give the paths, causes and fixes.
      - 0 router, 1 deck
      -
      - engine_signoff_2.rst
+   * - R1
+     - both
+     - rebuild of C4 and G1 at commit 67b286e
+     - +1.4 / +5.2
+     - 0
+     - +7.3 / +8.3
+     - 0
+     - 0
+     - 64.3%
+     - router_layers.rst
+   * - MS1
+     - gemv_slice
+     - sign-off bench and mutants only
+     -
+     -
+     -
+     -
+     -
+     -
+     - router_layers.rst
+   * - M1S
+     - gemv_slice
+     - final, routed from M2
+     - +2.3
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 64.3%
+     - router_layers.rst
+   * - M1E
+     - gemv_engine
+     - final, routed from M2
+     - +1.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     -
+     - router_layers.rst
+   * - SO4
+     - gemv_slice
+     - sign-off drc only, of M1S
+     -
+     -
+     -
+     -
+     - 0 deck (V0.M1.AUX.3)
+     -
+     - router_layers.rst
+   * - SO5
+     - gemv_engine
+     - sign-off drc only, of M1E, stopped
+     -
+     -
+     -
+     -
+     - no result
+     -
+     - router_layers.rst
+   * - FT1
+     - both
+     - flat timing of M1S and M1E
+     - -7.3
+     - -7.3
+     - +9.0
+     -
+     -
+     -
+     - router_layers.rst
