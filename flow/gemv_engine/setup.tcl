@@ -82,11 +82,7 @@ set feed_overlap 1.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_layer M7
-# The detailed router draws no wires of its own on M1 and reaches the cells' M1 pins
-# by vias from M2 only: a router wire on M1 that crosses or widens a pin's M1 where
-# the cell has a V0 breaks the deck's rule that a V0 be as wide as its M1 across the
-# wire (V0.M1.AUX.3), which the router's own rules do not hold.
-set bottom_layer M2
+set bottom_layer M2 ;# no router wires on M1, as in the slice
 set route_adjustment 0.25
 
 # PLACEMENT
