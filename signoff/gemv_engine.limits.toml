@@ -95,3 +95,9 @@ load_ff = 4
 [[goal]]
 figure = "bench_weights_per_cycle"
 min = 63.4
+
+# OUTLINE
+# Revision A: slices sized to 60% utilization at RTL freeze, width 1.6 times height.
+[[goal]]
+figure = "die_area_um2"
+max = 150995

@@ -25,3 +25,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# OUTLINE
+# Revision A: 60% utilization at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 27615
