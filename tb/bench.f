@@ -3,3 +3,4 @@
 -y tb/models
 +libext+.sv+.v
 tb/gemv_engine_tb.sv
+tb/root_gate_check.sv

@@ -1,4 +1,4 @@
-// Behavioural model of the 256 x 128 SRAM macro: plain writes, read data one cycle after the access.
+// Behavioural model of the 256 x 128 SRAM macro: plain writes, read data one cycle after a read and unknown after a write or an idle cycle.
 module fakeram_256x128 (
   output reg  [127:0] rd_out,
   input       [7:0]   addr_in,
@@ -12,9 +12,13 @@ module fakeram_256x128 (
 
   always @(posedge clk) begin
     if (ce_in) begin
-      if (we_in)
+      // Read data is X after a write, because the macro's Liberty view gives it no value.
+      if (we_in) begin
         mem[addr_in] <= wd_in;
-      rd_out <= mem[addr_in];
+        rd_out       <= {128{1'bx}};
+      end else begin
+        rd_out <= mem[addr_in];
+      end
     end else begin
       rd_out <= {128{1'bx}};
     end
