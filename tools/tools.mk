@@ -20,3 +20,14 @@ endef
 define run_layout
 	$(PNR_RUN) $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
+
+# TOOL CHECK
+# Every command that the flow, the checks and continuous integration call
+TOOL_COMMANDS := signoff $(SYNTH) $(PNR) poppy eqcheck openroad klayout verilator make python3
+
+.PHONY: check-tools
+check-tools:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool || { echo "FAIL tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "PASS tools: $(TOOL_COMMANDS)"
