@@ -22,30 +22,38 @@ set_load 4 [all_outputs]
 #   slice pin to flop, or flop to slice pin        293 ps
 # Both sides count from the mean clock arrival at their own registers, so the
 # difference in insertion delay is for the top's tree to balance.
+#
+# The top drives every input from a register, with its clock balanced to the
+# slice's mean arrival. The earliest that an input can change is that register's
+# clock-to-output at FF: 26.8 ps for SDFHx1_ASAP7_75t_L at the smallest slew and
+# load, 25.5 ps with the early derate, less 5 ps for the top's registers clocked
+# ahead of the slice's mean. The shortest wire adds nothing. The scan inputs
+# and the outputs keep a minimum of 0.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+set earliest 20
 
 # stream port
 set_input_delay {*}$outside -max 400 [get_ports {strm_valid strm_data* strm_header strm_last}]
-set_input_delay {*}$outside -min 0 [get_ports {strm_valid strm_data* strm_header strm_last}]
+set_input_delay {*}$outside -min $earliest [get_ports {strm_valid strm_data* strm_header strm_last}]
 set_output_delay {*}$outside -max 400 [get_ports strm_ready]
 set_output_delay {*}$outside -min 0 [get_ports strm_ready]
 
 # tile port
 set_input_delay {*}$outside -max 400 [get_ports {tile_valid tile_data*}]
-set_input_delay {*}$outside -min 0 [get_ports {tile_valid tile_data*}]
+set_input_delay {*}$outside -min $earliest [get_ports {tile_valid tile_data*}]
 set_output_delay {*}$outside -max 400 [get_ports tile_ready]
 set_output_delay {*}$outside -min 0 [get_ports tile_ready]
 
 # result port
 set_input_delay {*}$outside -max 400 [get_ports res_ready]
-set_input_delay {*}$outside -min 0 [get_ports res_ready]
+set_input_delay {*}$outside -min $earliest [get_ports res_ready]
 set_output_delay {*}$outside -max 400 [get_ports {res_valid res_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data*}]
 
 # job port and reset stage
 set_input_delay {*}$outside -max 400 [get_ports {rst_n job_start job_abort job_rows* job_groups* job_code_count* job_code_symbol*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n job_start job_abort job_rows* job_groups* job_code_count* job_code_symbol*}]
+set_input_delay {*}$outside -min $earliest [get_ports {rst_n job_start job_abort job_rows* job_groups* job_code_count* job_code_symbol*}]
 set_output_delay {*}$outside -max 400 [get_ports {job_alive job_mac job_done job_error job_cause*}]
 set_output_delay {*}$outside -min 0 [get_ports {job_alive job_mac job_done job_error job_cause*}]
 

@@ -27,7 +27,9 @@ model = ["tb/models/fakeram7_256x32.v"]
 
 # PORT BUDGETS
 # Every slice port is registered on both sides, and 400 ps of the 714 ps period
-# lie outside the slice (the split is derived in constraints/gemv_slice.func.sdc).
+# lie outside the slice. Inputs change no earlier than 20 ps after the mean clock
+# arrival, the clock-to-output at FF of the top's register that drives them. Both
+# are derived in constraints/gemv_slice.func.sdc.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -39,7 +41,7 @@ load_ff = 4
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.400]
+input_ns = [0.020, 0.400]
 output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
