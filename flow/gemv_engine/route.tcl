@@ -6,7 +6,6 @@ load_stage 4_cts
 set ::clock_tree_built 1
 load_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-tighten_output_hold
 set_wire_estimates
 set_dont_use $kit_dont_use
 run_hook route

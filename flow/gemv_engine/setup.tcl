@@ -94,11 +94,17 @@ set slice_chains 16
 set slice_order {u_slice0 u_slice1 u_slice2 u_slice3}
 
 # CLOCK TREE
-# As in the slice: an LVT BUFx12 tree on M5 wire estimates, with hold repaired
+# The clock enters at the north edge. The builder clocks the top's registers and
+# the slices, as in the slice, and each slice's clock pin then moves up the tree
+# until the slices' registers are clocked with the top's own. Hold is repaired
 # at SS and FF together.
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers BUFx12_ASAP7_75t_L
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_cluster_size 40
+set clock_cluster_span 60
+set clock_buffer_distance 100
 set clock_max_skew 30
+set slice_wire_cost 0.3
 set timing_corners {SS FF}
 set hold_margin 10
 
@@ -110,18 +116,7 @@ set eco_setup_margin 5
 set eco_hold_reserve 5
 set eco_hold_margin -0.5
 
-# OUTPUT HOLD
-# The engine's own constraints count port budgets from the mean clock arrival of
-# the top's registers. Timed flat, with the slices' registers among the sinks, that
-# mean lies later at FF (by about 80 ps on the first routed engine), and the result
-# outputs missed hold there by up to 15.6 ps. After the tree the flow asks 20 ps more
-# hold of the outputs on clk than the constraints do, so that they also hold against
-# the flat mean. At SS the flat mean lies earlier instead, and 25 ps of it made
-# r_tdata[39] miss setup there by 2.7 ps.
-set output_hold_extra 20
-set core_outputs {w_tready a_ready r_tdata* r_tvalid r_tlast idle}
-
-proc tighten_output_hold {} {
-    global output_hold_extra core_outputs
-    set_output_delay {*}[at_mean_arrival clk] -min [expr {-$output_hold_extra}] [get_ports $core_outputs]
+# REVISION B
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "B"} {
+    source $::env(FLOW_DIR)/gemv_engine/revb.tcl
 }

@@ -15,6 +15,7 @@ read_sdc $::env(ABSTRACT_SDC)
 set_propagated_clock [all_clocks]
 read_spef $build_dir/$::env(ABSTRACT_STAGE).spef
 
+write_latency $view_dir/${design}_$corner.latency $corner
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef

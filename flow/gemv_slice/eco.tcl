@@ -25,6 +25,7 @@ global_route -start_incremental
 # routed again. Setup repair keeps hold. The hold margin is just under zero, so that
 # hold repair mends ends that miss on these wires and pads none that meet.
 repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin
+trim_excess_hold_buffers $eco_hold_reserve
 if {[sta::worst_slack -max] < 0} {
     trim_hold_buffers $eco_hold_reserve
     repair_timing -setup

@@ -66,12 +66,32 @@ set slot_margin 4.32
 set scan_chains 16
 
 # CLOCK TREE
-# BUFx12 alone builds the tree, whose wires are estimated on M5. The tree is
-# LVT, which takes about a quarter off the RVT tree's 550 ps of insertion at SS.
-# Hold is repaired at SS and FF together, with a margin for the routed wires.
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers BUFx12_ASAP7_75t_L
+# The clock enters on the column edge at y = 60 um, and the farthest register
+# lies about 260 um away along the rows and columns. The root clock gate stands
+# beside the pin, so that its enable, set by the wake logic in the port strip,
+# has a short way. Below it about 1,300 clock gates of 8 to 15 registers and
+# 2,060 free registers are the sinks of an LVT tree of BUFx12 to BUFx24 on M5
+# wire estimates, in clusters of up to 40 sinks within 60 um. Hold is repaired
+# at SS and FF together, with a margin for the routed wires.
+set root_gate u_root_gate.u_icg
+set root_gate_cell ICGx5_ASAP7_75t_L
+set root_gate_offset 6.0
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_cluster_size 40
+set clock_cluster_span 60
+set clock_buffer_distance 100
 set clock_max_skew 30
+set port_gates {u_input.g_slot*.u_slot_gate.u_icg u_tile.*_gate.u_icg}
+set gate_wire_cost 0.3
+
+# The stream and tile data registers are clocked 20 ps ahead of the mean, inside
+# the 30 ps that sign-off allows registers on port paths. Their inputs change
+# 20 ps after the mean at the earliest, and the early/late spread of a 400 ps
+# tree at SS is 40 ps, which would otherwise take hold buffers on each input.
+# Their setup loses 20 ps of the 293 ps inside the slice, where the register
+# stands right behind the pin.
+set port_lead 20
 set timing_corners {SS FF}
 set hold_margin 10
 
@@ -87,3 +107,8 @@ set eco_hold_reserve 5
 # Threshold swaps on the extracted wires aim this far past the clock, for what
 # sign-off's own extraction and timing may differ by.
 set eco_setup_margin 5
+
+# REVISION B
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "B"} {
+    source $::env(FLOW_DIR)/gemv_slice/revb.tcl
+}

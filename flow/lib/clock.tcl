@@ -130,3 +130,150 @@ proc clock_leaf_nets {root} {
     }
     return $leaves
 }
+
+# LATENCY
+# Clock arrival at the registers' clock pins, as count, earliest, mean and latest
+# in ps, from the corner and parasitics loaded. Clock gates and macros are left out.
+proc register_latency {{clock clk}} {
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {![regexp {^(SDF|DFF|DLL)} $master]} {
+            continue
+        }
+        set clocks [get_property $pin clocks]
+        if {![llength $clocks] || [get_name [lindex $clocks 0]] ne $clock} {
+            continue
+        }
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    if {![llength $arrivals]} {
+        error "clock: no registers on $clock"
+    }
+    set total 0.0
+    foreach arrival $arrivals {
+        set total [expr {$total + $arrival}]
+    }
+    list [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [expr {$total / [llength $arrivals]}] \
+        [tcl::mathfunc::max {*}$arrivals]
+}
+
+proc write_latency {file corner {clock clk}} {
+    lassign [register_latency $clock] count earliest mean latest
+    set line [format "%s %s registers %d earliest %.1f mean %.1f latest %.1f skew %.1f" \
+        $corner $clock $count $earliest $mean $latest [expr {$latest - $earliest}]]
+    puts "clock: $line"
+    set channel [open $file w]
+    puts $channel $line
+    close $channel
+}
+
+# Mean latency of a hardened block's registers behind its clock pin, from the
+# line that its flow wrote beside the timing view
+proc block_latency {file} {
+    set channel [open $file]
+    set line [gets $channel]
+    close $channel
+    if {![regexp {mean ([0-9.]+)} $line -> mean]} {
+        error "clock: no mean latency in $file"
+    }
+    return $mean
+}
+
+# GATES MOVED UP THE TREE
+# Clock pins of the registers behind a gate, through the tree's buffers
+proc registers_behind {gate} {
+    set pins {}
+    set waiting [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $waiting]} {
+        set net [lindex $waiting 0]
+        set waiting [lrange $waiting 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(SDF|DFF|DLL)} $master]} {
+                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+                lappend waiting [[$inst getFirstOutput] getNet]
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean_arrival {pin_names} {
+    set total 0.0
+    foreach name $pin_names {
+        set total [expr {$total + [get_property [get_pins $name] arrival_max_rise]}]
+    }
+    expr {$total / max([llength $pin_names], 1)}
+}
+
+# The builder clocks every branch as late as the deepest one. A gate whose
+# registers must be clocked at the mean instead is moved to the net of the tree
+# above it whose arrival puts them there, nearest first where arrivals tie: each
+# um of wire counts as $cost ps.
+proc move_gate_up {gate target candidates cost {pin CLK} {behind ""}} {
+    set name [$gate getName]
+    set clock_pin [$gate findITerm $pin]
+    if {$behind eq ""} {
+        set behind [expr {[mean_arrival [registers_behind $gate]] - [get_property [get_pins $name/$pin] arrival_max_rise]}]
+    }
+    set wanted [expr {$target - $behind}]
+    lassign [inst_centre $gate] gate_x gate_y
+    if {[[$gate getMaster] isBlock]} {
+        lassign [iterm_centre $clock_pin] gate_x gate_y
+    }
+    set best ""
+    set best_score ""
+    foreach net $candidates {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            set arrival 0.0
+            lassign [bterm_centre [lindex [$net getBTerms] 0]] x y
+        } else {
+            set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+            lassign [inst_centre [$driver getInst]] x y
+        }
+        set distance [ord::dbu_to_microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+        set score [expr {abs($arrival - $wanted) + $cost * $distance}]
+        if {$best eq "" || $score < $best_score} {
+            set best $net
+            set best_score $score
+        }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    puts [format "clock: %s moved to %s, its registers %.1f ps behind it, aiming at %.1f ps" \
+        $name [$best getName] $behind $target]
+}
+
+# Nets of a tree from its root net down, through buffers only
+proc tree_nets {root} {
+    set nets [list $root]
+    set waiting [list $root]
+    while {[llength $waiting]} {
+        set net [lindex $waiting 0]
+        set waiting [lrange $waiting 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                set output [[$inst getFirstOutput] getNet]
+                lappend nets $output
+                lappend waiting $output
+            }
+        }
+    }
+    return $nets
+}

@@ -123,6 +123,7 @@ proc report_utilization {stage} {
     set used 0.0
     set counts {cells 0 taps 0 macros 0}
     set flavours {L 0 R 0 SL 0}
+    set hold_buffers 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -134,6 +135,9 @@ proc report_utilization {stage} {
             dict incr counts taps
         } else {
             dict incr counts cells
+            if {[string match hold* [$inst getName]]} {
+                incr hold_buffers
+            }
             if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
                 dict incr flavours $flavour
             }
@@ -146,6 +150,8 @@ proc report_utilization {stage} {
     lappend lines [format "%s: cells by flavour LVT %d, RVT %d, SLVT %d (SLVT %.1f%%)" $stage \
         [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL] \
         [expr {100.0 * [dict get $flavours SL] / max($cells, 1)}]]
+    lappend lines [format "%s: hold buffers %d (%.1f%% of cells)" $stage $hold_buffers \
+        [expr {100.0 * $hold_buffers / max($cells, 1)}]]
     set channel [open $report_dir/$stage.utilization.txt w]
     foreach line $lines {
         puts $line

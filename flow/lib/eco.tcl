@@ -297,3 +297,63 @@ proc trim_hold_buffers {hold_reserve} {
     }
     puts "eco: [llength $removed] hold buffers taken off [llength $ends] ends that miss setup"
 }
+
+# HOLD BUFFERS IN EXCESS
+# Hold repair before routing pads ends on estimated wires and clocks, and many
+# ends then hold with tens of ps to spare on the extracted ones. Each hold buffer
+# that every end it serves can spare at both corners, with the reserve kept, comes
+# off. Hold repair afterwards mends any end that the extracted wires then miss.
+proc hold_slack_at {corner end} {
+    lassign [path_delays [report_text report_checks -path_delay min -corner $corner -to $end -digits 2]] slack delays
+    list [expr {$slack eq "" ? -1e9 : $slack}] $delays
+}
+
+proc trim_excess_hold_buffers {hold_reserve} {
+    set budgets {}
+    set removed {}
+    set buffers [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
+        expr {[string match hold* [$inst getName]] ? [$inst getName] : [continue]}}]]
+    foreach name $buffers {
+        set served [lmap pin [get_fanout -from [get_pins $name/Y] -endpoints_only] {get_full_name $pin}]
+        if {![llength $served]} {
+            continue
+        }
+        set costs {}
+        set enough 1
+        foreach end $served {
+            foreach corner {FF SS} {
+                if {![dict exists $budgets $end $corner]} {
+                    lassign [hold_slack_at $corner $end] slack delays
+                    dict set budgets $end $corner $slack
+                    dict set budgets $end $corner.delays $delays
+                }
+                set delays [dict get $budgets $end $corner.delays]
+                if {![dict exists $delays $name]} {
+                    set enough 0
+                    break
+                }
+                set cost [dict get $delays $name]
+                if {[dict get $budgets $end $corner] - $cost < $hold_reserve} {
+                    set enough 0
+                    break
+                }
+                lappend costs $end $corner $cost
+            }
+            if {!$enough} {
+                break
+            }
+        }
+        if {!$enough} {
+            continue
+        }
+        foreach {end corner cost} $costs {
+            dict set budgets $end $corner [expr {[dict get $budgets $end $corner] - $cost}]
+        }
+        lappend removed $name
+    }
+    if {[llength $removed]} {
+        remove_buffers [get_cells $removed]
+    }
+    puts "eco: [llength $removed] of [llength $buffers] hold buffers taken off ends that hold without them"
+    return [llength $removed]
+}

@@ -176,7 +176,39 @@ proc is_first_stage {inst} {
 
 # Splits flops into count groups of near-equal size by y, north first, and orders
 # each group out along its north half and back along its south half, so that a
-# chain leaves and returns on the side given by home_x (east or west).
+# chain leaves and returns on the side given by home_x (east or west). Along that
+# way a chain takes the flops of one clock branch in a row: those behind one
+# clock gate, or on one net and in one tile of $scan_tile um. Neighbours in a
+# chain are then clocked alike, and the shift path from one QN to the next SI
+# needs no hold buffers for skew between far branches.
+set scan_tile 20.0
+
+proc clock_branch {inst} {
+    global scan_tile
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return none
+    }
+    set loads [llength [$net getITerms]]
+    if {$loads <= 32} {
+        return [$net getName]
+    }
+    lassign [inst_centre $inst] x y
+    set tile [ord::microns_to_dbu $scan_tile]
+    return "[$net getName]/[expr {$x / $tile}]/[expr {$y / $tile}]"
+}
+
+proc serpentine {entries home} {
+    set half [expr {[llength $entries] / 2}]
+    set out [lrange $entries 0 [expr {$half - 1}]]
+    set back [lrange $entries $half end]
+    if {$home eq "east"} {
+        concat [lsort -real -decreasing -index 1 $out] [lsort -real -increasing -index 1 $back]
+    } else {
+        concat [lsort -real -increasing -index 1 $out] [lsort -real -decreasing -index 1 $back]
+    }
+}
+
 proc chain_groups {flops count home} {
     set placed {}
     foreach inst $flops {
@@ -189,16 +221,29 @@ proc chain_groups {flops count home} {
     for {set k 0} {$k < $count} {incr k} {
         set first [expr {$k * $total / $count}]
         set last [expr {($k + 1) * $total / $count - 1}]
-        set group [lrange $placed $first $last]
-        set half [expr {[llength $group] / 2}]
-        set out [lrange $group 0 [expr {$half - 1}]]
-        set back [lrange $group $half end]
-        if {$home eq "east"} {
-            set order [concat [lsort -integer -decreasing -index 1 $out] [lsort -integer -increasing -index 1 $back]]
-        } else {
-            set order [concat [lsort -integer -increasing -index 1 $out] [lsort -integer -decreasing -index 1 $back]]
+        set branches [dict create]
+        foreach entry [lrange $placed $first $last] {
+            dict lappend branches [clock_branch [lindex $entry 0]] $entry
         }
-        lappend groups [end_clear_of_first_stage [lmap entry $order {lindex $entry 0}]]
+        set centres {}
+        dict for {branch members} $branches {
+            set x 0.0
+            set y 0.0
+            foreach entry $members {
+                set x [expr {$x + [lindex $entry 1]}]
+                set y [expr {$y + [lindex $entry 2]}]
+            }
+            set size [llength $members]
+            lappend centres [list $branch [expr {$x / $size}] [expr {$y / $size}]]
+        }
+        set order {}
+        foreach centre [serpentine [lsort -real -decreasing -index 2 $centres] $home] {
+            set members [dict get $branches [lindex $centre 0]]
+            foreach entry [serpentine [lsort -integer -decreasing -index 2 $members] $home] {
+                lappend order [lindex $entry 0]
+            }
+        }
+        lappend groups [end_clear_of_first_stage $order]
     }
     return $groups
 }
