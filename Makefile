@@ -1,9 +1,14 @@
 THREADS ?= 8
 BUILD ?= build
 PICTURE_DIR ?= doc
-LEVELS := gemv_slice gemv_engine
-LEVEL ?= $(LEVELS)
+REVISION ?= A
+LEVELS_A := gemv_slice gemv_engine
+LEVELS_B := gemv_slice_revb gemv_engine_revb
+LEVELS := $(LEVELS_A)
+ALL_LEVELS := $(LEVELS_A) $(LEVELS_B)
+LEVEL ?= $(LEVELS_$(REVISION))
 
+.DEFAULT_GOAL := all
 include tools/tools.mk
 
 export FLOW_DIR := $(CURDIR)/flow
@@ -12,7 +17,7 @@ export FLOW_HOME
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-slice synth-engine floorplan place cts clock route eco-stage final gds abstract picture eco clean FORCE
 
-all: final abstract picture
+all: final abstract $(if $(filter A,$(REVISION)),picture)
 
 # DESIGN INPUTS
 # Sources come from each level's design file. The top keeps the slice's RTL among
@@ -30,13 +35,36 @@ SDC_gemv_engine ?= constraints/gemv_engine.func.sdc
 MACROS_gemv_slice := fakeram_256x128 fakeram7_256x32
 MACROS_gemv_engine := fakeram_256x128
 
-# The engine is built on the slice's abstract and its slow timing view.
+# REVISIONS
+# Revision B lays out revision A's netlists in its own outline. Each level has its
+# design, its revision, and for the engines the slice level whose views it is
+# built on. The settings of revision B's floorplan are in flow/DESIGN/revb.tcl.
+DESIGN_gemv_slice := gemv_slice
+DESIGN_gemv_engine := gemv_engine
+DESIGN_gemv_slice_revb := gemv_slice
+DESIGN_gemv_engine_revb := gemv_engine
+REVISION_gemv_slice := A
+REVISION_gemv_engine := A
+REVISION_gemv_slice_revb := B
+REVISION_gemv_engine_revb := B
+SLICE_LEVEL_gemv_engine := gemv_slice
+SLICE_LEVEL_gemv_engine_revb := gemv_slice_revb
+SETTINGS_A = flow/$(1)/setup.tcl
+SETTINGS_B = flow/$(1)/setup.tcl flow/$(1)/revb.tcl
+
+# The engine is built on its slice's abstract and timing views, and on the mean
+# clock latency that the slice's flow measured behind its clock pin.
+define engine_inputs
+BLACKBOXES_$(1) := gemv_slice
+BLOCK_LEFS_$(1) := $(CURDIR)/$(BUILD)/$(2)/abstract/gemv_slice.lef
+BLOCK_LIBS_$(1) := $(CURDIR)/$(BUILD)/$(2)/abstract/gemv_slice_SS.lib
+BLOCK_LATENCY_$(1) := $(BUILD)/$(2)/abstract/gemv_slice_SS.latency
+BLOCK_GDS_$(1) := $(BUILD)/$(2)/6_final.gds
+BLOCK_MACROS_$(1) := $(MACROS_gemv_slice)
+endef
+$(eval $(call engine_inputs,gemv_engine,gemv_slice))
+$(eval $(call engine_inputs,gemv_engine_revb,gemv_slice_revb))
 SLICE_VIEWS := $(BUILD)/gemv_slice/abstract
-BLACKBOXES_gemv_engine := gemv_slice
-BLOCK_LEFS_gemv_engine := $(CURDIR)/$(SLICE_VIEWS)/gemv_slice.lef
-BLOCK_LIBS_gemv_engine := $(CURDIR)/$(SLICE_VIEWS)/gemv_slice_SS.lib
-BLOCK_GDS_gemv_engine := $(BUILD)/gemv_slice/6_final.gds
-BLOCK_MACROS_gemv_engine := $(MACROS_gemv_slice)
 PARAMETERS_gemv_slice ?=
 
 # CONTENT STAMPS
@@ -52,25 +80,25 @@ endef
 FLOW_LIB := $(wildcard flow/lib/*.tcl) $(wildcard tools/hooks/*.tcl)
 
 # LAYOUT STAGES
-# $(1) level, $(2) stage, $(3) stage before, $(4) script in flow/LEVEL
+# $(1) level, $(2) stage, $(3) stage before, $(4) script in flow/DESIGN
 define layout_stage
 $(BUILD)/$(1)/$(2).stamp: $(BUILD)/$(1)/$(3).odb $(BUILD)/$(1)/flow.sdc $(FLOW_LIB) \
-		flow/$(1)/setup.tcl flow/$(1)/$(4) FORCE
+		$$(call SETTINGS_$$(REVISION_$(1)),$$(DESIGN_$(1))) flow/$$(DESIGN_$(1))/$(4) $$(STAGE_INPUTS_$(1)_$(2)) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@mkdir -p $(BUILD)/$(1)/logs
-	$$($(1)_ENV) $$(call run_layout,flow/$(1)/$(4),$(BUILD)/$(1)/logs/$(2).log)
+	$$($(1)_ENV) $$(call run_layout,flow/$$(DESIGN_$(1))/$(4),$(BUILD)/$(1)/logs/$(2).log)
 	@grep -h "^$(2):" $(BUILD)/$(1)/logs/$(2).log | sort -u
-	@echo "$$$$(date -u '+%Y-%m-%d %H:%M') $$$$(cat $(BUILD)/$(1)/$(2).status)" >> $(BUILD)/flow_status.txt
+	@echo "$$$$(date -u '+%Y-%m-%d %H:%M') $(1) $$$$(cat $(BUILD)/$(1)/$(2).status)" >> $(BUILD)/flow_status.txt
 endef
 
-# LEVEL RULES
-define level_rules
-$(1)_ENV = DESIGN=$(1) BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) SDC_FILE=$(CURDIR)/$(BUILD)/$(1)/flow.sdc \
-	NETLIST=$(CURDIR)/$(BUILD)/$(1)/1_synth.v MACROS="$$(MACROS_$(1))" \
-	BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$$(BLOCK_LIBS_$(1))" BLOCK_GDS="$$(BLOCK_GDS_$(1))"
+# The engine's tree is balanced against its slice's latency.
+STAGE_INPUTS_gemv_engine_4_cts = $(BLOCK_LATENCY_gemv_engine)
+STAGE_INPUTS_gemv_engine_revb_4_cts = $(BLOCK_LATENCY_gemv_engine_revb)
 
+# SYNTHESIS
+define synth_rules
 # Synthesis
 $(BUILD)/$(1)/1_synth.stamp: $$(RTL_$(1)) $$(SDC_$(1)) $(SYNTH_SCRIPT) flow/lib/asap7.tcl \
 		$$(BLOCK_LEFS_$(1):$(CURDIR)/%=%) $$(BLOCK_LIBS_$(1):$(CURDIR)/%=%) FORCE
@@ -88,22 +116,37 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
 	@mkdir -p $(BUILD)/$(1)/reports/synth
 	$$(call run_synthesis,$(1),$$@,$(BUILD)/$(1)/reports/synth)
 	@cat $(BUILD)/$(1)/reports/synth/flavours.txt
+endef
+
+# Revision B takes revision A's netlist as it is.
+define copy_netlist
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(2)/1_synth.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# LEVEL RULES
+define level_rules
+$(1)_ENV = DESIGN=$$(DESIGN_$(1)) REVISION=$$(REVISION_$(1)) BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) \
+	SDC_FILE=$(CURDIR)/$(BUILD)/$(1)/flow.sdc NETLIST=$(CURDIR)/$(BUILD)/$(1)/1_synth.v \
+	MACROS="$$(MACROS_$$(DESIGN_$(1)))" BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$$(BLOCK_LIBS_$(1))" \
+	BLOCK_GDS="$$(BLOCK_GDS_$(1))" SLICE_LATENCY="$$(BLOCK_LATENCY_$(1):%=$(CURDIR)/%)"
 
 # The layout's constraints are the functional ones with scan_en left free, so
 # that repair also sees the shift paths from each QN to the next SI.
-$(BUILD)/$(1)/flow.sdc: $$(SDC_$(1))
+$(BUILD)/$(1)/flow.sdc: $$(SDC_$$(DESIGN_$(1)))
 	@mkdir -p $$(@D)
 	grep -v '^[[:space:]]*set_case_analysis .*scan_en' $$< \
 	  | sed 's|\[file dirname \[info script\]\]|$(CURDIR)/$$(<D)|g' > $$@
 
 # Floorplan, macros, scan flops, taps, power grid and pins
 $(BUILD)/$(1)/2_floorplan.stamp: $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/flow.sdc $(FLOW_LIB) \
-		flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl FORCE
+		$$(call SETTINGS_$$(REVISION_$(1)),$$(DESIGN_$(1))) flow/$$(DESIGN_$(1))/floorplan.tcl FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.stamp
 	@mkdir -p $(BUILD)/$(1)/logs
-	$$($(1)_ENV) $$(call run_layout,flow/$(1)/floorplan.tcl,$(BUILD)/$(1)/logs/2_floorplan.log)
+	$$($(1)_ENV) $$(call run_layout,flow/$$(DESIGN_$(1))/floorplan.tcl,$(BUILD)/$(1)/logs/2_floorplan.log)
 
 # Placement, scan chains, clock tree, routing, the ECO on the routed database and
 # the final layout each go on from the stage before.
@@ -115,9 +158,9 @@ $(call layout_stage,$(1),6_final,5_1_eco,final.tcl)
 
 # GDS merged with the cells' and blocks' own layouts
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb flow/lib/merge_gds.py $$(BLOCK_GDS_$(1))
-	MERGE_DEF=$(CURDIR)/$(BUILD)/$(1)/6_final.def MERGE_GDS=$(CURDIR)/$$@ MERGE_TOP=$(1) \
-	MERGE_LEFS="$$(BLOCK_LEFS_$(1))" MERGE_BLOCK_GDS="$$(BLOCK_GDS_$(1):%=$(CURDIR)/%)" MACROS="$$(MACROS_$(1))" \
-	MERGE_EMPTY="$$(sort $$(MACROS_$(1)) $$(BLOCK_MACROS_$(1)))" \
+	MERGE_DEF=$(CURDIR)/$(BUILD)/$(1)/6_final.def MERGE_GDS=$(CURDIR)/$$@ MERGE_TOP=$$(DESIGN_$(1)) \
+	MERGE_LEFS="$$(BLOCK_LEFS_$(1))" MERGE_BLOCK_GDS="$$(BLOCK_GDS_$(1):%=$(CURDIR)/%)" MACROS="$$(MACROS_$$(DESIGN_$(1)))" \
+	MERGE_EMPTY="$$(sort $$(MACROS_$$(DESIGN_$(1))) $$(BLOCK_MACROS_$(1)))" \
 	klayout -zz -r flow/lib/merge_gds.py > $(BUILD)/$(1)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/6_gds.log; exit 1; }
 	@tail -3 $(BUILD)/$(1)/logs/6_gds.log
 
@@ -125,17 +168,31 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb flow/lib/merge_gds.py $$(BL
 # and shrunk by KLayout
 $(PICTURE_DIR)/$(1).png: $(BUILD)/$(1)/6_final.odb flow/lib/picture.tcl flow/lib/palette.py
 	@mkdir -p $(BUILD)/$(1)/logs $(PICTURE_DIR)
-	DESIGN=$(1) MACROS="$$(MACROS_$(1))" BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" \
+	DESIGN=$$(DESIGN_$(1)) MACROS="$$(MACROS_$$(DESIGN_$(1)))" BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" \
 	PICTURE_DEF=$(CURDIR)/$(BUILD)/$(1)/6_final.def PICTURE_PNG=$(CURDIR)/$$@ PICTURE_RESOLUTION=0.22 \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl \
 	  > $(BUILD)/$(1)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
-	PICTURE_PNG=$(CURDIR)/$$@ PICTURE_WIDTH=$$(PICTURE_WIDTH_$(1)) klayout -zz -r flow/lib/palette.py
+	PICTURE_PNG=$(CURDIR)/$$@ PICTURE_WIDTH=$$(PICTURE_WIDTH_$$(DESIGN_$(1))) klayout -zz -r flow/lib/palette.py
+
+# Placement picture of the level, cells coloured by the unit that owns them
+$(PICTURE_DIR)/$(1)_placement.png: $(BUILD)/$(1)/6_final.odb flow/lib/placement_picture.py
+	@mkdir -p $(BUILD)/$(1)/logs $(PICTURE_DIR)
+	MACROS="$$(MACROS_$$(DESIGN_$(1)))" BLOCK_LEFS="$$(BLOCK_LEFS_$(1))" \
+	PICTURE_DEF=$(CURDIR)/$(BUILD)/$(1)/6_final.def PICTURE_PNG=$(CURDIR)/$$@ \
+	PICTURE_WIDTH=$$(PLACEMENT_WIDTH_$$(DESIGN_$(1))) QT_QPA_PLATFORM=offscreen \
+	klayout -z -nc -rx -r flow/lib/placement_picture.py \
+	  > $(BUILD)/$(1)/logs/placement_picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/placement_picture.log; exit 1; }
 endef
 
 PICTURE_WIDTH_gemv_slice := 800
 PICTURE_WIDTH_gemv_engine := 1000
+PLACEMENT_WIDTH_gemv_slice := 800
+PLACEMENT_WIDTH_gemv_engine := 1100
 
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS_A),$(eval $(call synth_rules,$(level))))
+$(eval $(call copy_netlist,gemv_slice_revb,gemv_slice))
+$(eval $(call copy_netlist,gemv_engine_revb,gemv_engine))
+$(foreach level,$(ALL_LEVELS),$(eval $(call level_rules,$(level))))
 
 # SLICE ABSTRACT
 # The slice's LEF and one timing view a corner, each corner in a session of its
@@ -143,25 +200,30 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # without set_driving_cell, the scan enable's case analysis or the functional
 # mode's setup exceptions on scan paths, so that the views keep the shift arcs.
 # The copy reads its neighbours from the constraints folder.
-$(SLICE_VIEWS)/abstract.sdc: $(SDC_gemv_slice)
-	@mkdir -p $(@D)
-	awk '/\\$$/ { line = line substr($$0, 1, length($$0) - 1); next } \
-	     { line = line $$0; if (line !~ /^[[:space:]]*(set_driving_cell|set_case_analysis .*scan_en)/ && \
-	       line !~ /set_false_path -setup -to .*scan_/) print line; line = "" }' $< \
-	  | sed 's|\[file dirname \[info script\]\]|$(CURDIR)/$(<D)|g' > $@
+define slice_views
+$(BUILD)/$(1)/abstract/abstract.sdc: $(SDC_gemv_slice)
+	@mkdir -p $$(@D)
+	awk '/\\$$$$/ { line = line substr($$$$0, 1, length($$$$0) - 1); next } \
+	     { line = line $$$$0; if (line !~ /^[[:space:]]*(set_driving_cell|set_case_analysis .*scan_en)/ && \
+	       line !~ /set_false_path -setup -to .*scan_/) print line; line = "" }' $$< \
+	  | sed 's|\[file dirname \[info script\]\]|$(CURDIR)/$$(<D)|g' > $$@
 
-$(SLICE_VIEWS)/abstract.stamp: $(BUILD)/gemv_slice/6_final.odb $(SLICE_VIEWS)/abstract.sdc \
+$(BUILD)/$(1)/abstract/abstract.stamp: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/abstract/abstract.sdc \
 		$(FLOW_LIB) flow/gemv_slice/abstract.tcl FORCE
-	$(call stamp)
+	$$(call stamp)
 
-$(SLICE_VIEWS)/gemv_slice.lef: $(SLICE_VIEWS)/abstract.stamp
-	@mkdir -p $(BUILD)/gemv_slice/logs
+$(BUILD)/$(1)/abstract/gemv_slice.lef: $(BUILD)/$(1)/abstract/abstract.stamp
+	@mkdir -p $(BUILD)/$(1)/logs
 	for corner in SS TT FF; do \
-	  $(gemv_slice_ENV) CORNER=$$corner ABSTRACT_STAGE=6_final ABSTRACT_SDC=$(CURDIR)/$(SLICE_VIEWS)/abstract.sdc \
-	  $(call run_layout,flow/gemv_slice/abstract.tcl,$(BUILD)/gemv_slice/logs/abstract_$$corner.log); \
+	  $$($(1)_ENV) CORNER=$$$$corner ABSTRACT_STAGE=6_final ABSTRACT_SDC=$(CURDIR)/$(BUILD)/$(1)/abstract/abstract.sdc \
+	  $$(call run_layout,flow/gemv_slice/abstract.tcl,$(BUILD)/$(1)/logs/abstract_$$$$corner.log); \
 	done
 
-$(SLICE_VIEWS)/gemv_slice_SS.lib: $(SLICE_VIEWS)/gemv_slice.lef
+$(BUILD)/$(1)/abstract/gemv_slice_SS.lib $(BUILD)/$(1)/abstract/gemv_slice_SS.latency: $(BUILD)/$(1)/abstract/gemv_slice.lef
+endef
+
+$(eval $(call slice_views,gemv_slice))
+$(eval $(call slice_views,gemv_slice_revb))
 
 # TARGETS
 synth: $(foreach level,$(LEVEL),$(BUILD)/$(level)/1_synth.v)
@@ -174,8 +236,8 @@ route: $(foreach level,$(LEVEL),$(BUILD)/$(level)/5_route.odb)
 eco-stage: $(foreach level,$(LEVEL),$(BUILD)/$(level)/5_1_eco.odb)
 final: $(foreach level,$(LEVEL),$(BUILD)/$(level)/6_final.odb $(BUILD)/$(level)/6_final.gds)
 gds: $(foreach level,$(LEVEL),$(BUILD)/$(level)/6_final.gds)
-abstract: $(SLICE_VIEWS)/gemv_slice.lef
-picture: $(foreach level,$(LEVEL),$(PICTURE_DIR)/$(level).png)
+abstract: $(BUILD)/$(if $(filter B,$(REVISION)),gemv_slice_revb,gemv_slice)/abstract/gemv_slice.lef
+picture: $(foreach level,$(LEVEL),$(PICTURE_DIR)/$(level).png $(PICTURE_DIR)/$(level)_placement.png)
 
 # An ECO round on a saved stage of one level: make eco LEVEL=gemv_slice ECO_STAGE=3_place ECO_SCRIPT=FILE
 ECO_STAGE ?= 3_place
@@ -185,10 +247,42 @@ eco:
 	  $(call run_layout,flow/lib/eco_round.tcl,$(BUILD)/$(LEVEL)/logs/eco_$(basename $(notdir $(ECO_SCRIPT))).log)
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+	rm -rf $(foreach level,$(ALL_LEVELS),$(BUILD)/$(level))
+
+# SIGN-OFF
+# Every level of both revisions to GDS, then the sign-off command on each level,
+# one run at a time, slices before their engines, and the project's own checks
+# of both revisions. A level or check that fails does not stop the others; the
+# target fails at the end if any did, and build/signoff/summary.txt lists each.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
+signoff_step = { $(2) > $(BUILD)/signoff/$(1).log 2>&1 && echo "PASS $(1)" || echo "FAIL $(1)"; } | tee -a $(SIGNOFF_SUMMARY)
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(BUILD)/signoff
+	@: > $(SIGNOFF_SUMMARY)
+	@$(call signoff_step,build_revision_a,$(MAKE) all REVISION=A)
+	@$(call signoff_step,build_revision_b,$(MAKE) all REVISION=B)
+	@$(call signoff_step,views_revision_a,$(MAKE) handoff REVISION=A)
+	@$(call signoff_step,views_revision_b,$(MAKE) handoff REVISION=B)
+	@for level in gemv_slice gemv_engine gemv_slice_revb gemv_engine_revb; do \
+	  $(call signoff_step,signoff_$$level,signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level); \
+	  grep -h "^SIGNOFF " $(BUILD)/signoff/signoff_$$level.log | tail -1 | sed "s/^/$$level: /" | tee -a $(SIGNOFF_SUMMARY); \
+	done
+	@for revision in A B; do \
+	  for check in check-flow check-slvt check-xprop check-scan check-flat-timing check-idle-power check-floorplan; do \
+	    $(call signoff_step,$${check}_$$revision,$(MAKE) $$check CHECK_REVISION=$$revision); \
+	  done; \
+	done
+	@$(call signoff_step,check-pins_engine,$(MAKE) check-pins)
+	@$(call signoff_step,check-pins_slice,$(MAKE) check-pins PINS_A=$(BUILD)/gemv_slice/6_final.def PINS_B=$(BUILD)/gemv_slice_revb/6_final.def)
+	@$(call signoff_step,check-bad-inputs,$(MAKE) check-bad-inputs)
+	@! grep -q "^FAIL\|: SIGNOFF \(FAIL\|OPEN\)" $(SIGNOFF_SUMMARY)
 
 # PROJECT CHECKS AND EQUIVALENCE
 include checks.mk
 include equiv.mk
+include handoff.mk
 
 FORCE:

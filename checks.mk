@@ -5,7 +5,11 @@
 # The include leaves the default goal of the including Makefile as it was.
 checks_default_goal := $(.DEFAULT_GOAL)
 
-CHECKS := $(BUILD)/checks
+# Revision A by default; CHECK_REVISION=B checks revision B's levels.
+CHECK_REVISION ?= A
+CHECK_TOP_LEVEL := $(if $(filter B,$(CHECK_REVISION)),gemv_engine_revb,gemv_engine)
+CHECK_SLICE_LEVEL := $(if $(filter B,$(CHECK_REVISION)),gemv_slice_revb,gemv_slice)
+CHECKS := $(BUILD)/checks$(if $(filter B,$(CHECK_REVISION)),_revb)
 CHECK_THREADS := 2
 comma := ,
 
@@ -18,16 +22,16 @@ comma := ,
 CHECK_STAGES := 6_final 5_route 4_cts 3_place
 newest = $(shell ls -t $(wildcard $(1)) /dev/null | grep -v '^/dev/null$$' | head -1)
 placed_stage = $(basename $(notdir $(call newest,$(foreach stage,$(CHECK_STAGES),$(BUILD)/$(1)/$(stage).odb))))
-CHECK_TOP_STAGE := $(call placed_stage,gemv_engine)
-CHECK_SLICE_STAGE := $(call placed_stage,gemv_slice)
+CHECK_TOP_STAGE := $(call placed_stage,$(CHECK_TOP_LEVEL))
+CHECK_SLICE_STAGE := $(call placed_stage,$(CHECK_SLICE_LEVEL))
 level_file = $(if $(2),$(BUILD)/$(1)/$(2).$(3))
 early_netlist = $(call newest,$(BUILD)/$(1)/2_floorplan.v $(BUILD)/$(1)/1_synth.v)
-CHECK_TOP_DEF ?= $(call level_file,gemv_engine,$(CHECK_TOP_STAGE),def)
-CHECK_SLICE_DEF ?= $(call level_file,gemv_slice,$(CHECK_SLICE_STAGE),def)
-CHECK_TOP_DATABASE ?= $(call level_file,gemv_engine,$(CHECK_TOP_STAGE),odb)
-CHECK_SLICE_DATABASE ?= $(call level_file,gemv_slice,$(CHECK_SLICE_STAGE),odb)
-CHECK_TOP_NETLIST ?= $(or $(call level_file,gemv_engine,$(CHECK_TOP_STAGE),v),$(call early_netlist,gemv_engine))
-CHECK_SLICE_NETLIST ?= $(or $(call level_file,gemv_slice,$(CHECK_SLICE_STAGE),v),$(call early_netlist,gemv_slice))
+CHECK_TOP_DEF ?= $(call level_file,$(CHECK_TOP_LEVEL),$(CHECK_TOP_STAGE),def)
+CHECK_SLICE_DEF ?= $(call level_file,$(CHECK_SLICE_LEVEL),$(CHECK_SLICE_STAGE),def)
+CHECK_TOP_DATABASE ?= $(call level_file,$(CHECK_TOP_LEVEL),$(CHECK_TOP_STAGE),odb)
+CHECK_SLICE_DATABASE ?= $(call level_file,$(CHECK_SLICE_LEVEL),$(CHECK_SLICE_STAGE),odb)
+CHECK_TOP_NETLIST ?= $(or $(call level_file,$(CHECK_TOP_LEVEL),$(CHECK_TOP_STAGE),v),$(call early_netlist,$(CHECK_TOP_LEVEL)))
+CHECK_SLICE_NETLIST ?= $(or $(call level_file,$(CHECK_SLICE_LEVEL),$(CHECK_SLICE_STAGE),v),$(call early_netlist,$(CHECK_SLICE_LEVEL)))
 
 # A finished level brings its own SPEF. Until then its parasitics are estimated
 # from the placement, and clocks stay ideal until both levels have a tree.
@@ -93,28 +97,28 @@ SCAN_DIR := $(CHECKS)/scan
 check-scan: check-scan-slice check-scan-engine
 
 check-scan-slice: $(CELL_MODELS)/cells.f
-	$(call need_file,scan_shift,$(BUILD)/gemv_slice/scan_chains.txt,chain list of gemv_slice)
+	$(call need_file,scan_shift,$(BUILD)/$(CHECK_SLICE_LEVEL)/scan_chains.txt,chain list of gemv_slice)
 	python3 scripts/scan_shift.py --top gemv_slice --netlist $(CHECK_SLICE_NETLIST) \
-	  --chains $(BUILD)/gemv_slice/scan_chains.txt --library $< --work $(SCAN_DIR)/gemv_slice --from-flow
+	  --chains $(BUILD)/$(CHECK_SLICE_LEVEL)/scan_chains.txt --library $< --work $(SCAN_DIR)/gemv_slice --from-flow
 
 check-scan-engine: $(CELL_MODELS)/cells.f
-	$(call need_file,scan_shift,$(BUILD)/gemv_slice/scan_chains.txt,chain list of gemv_slice)
-	$(call need_file,scan_shift,$(BUILD)/gemv_engine/scan_chains.txt,chain list of gemv_engine)
+	$(call need_file,scan_shift,$(BUILD)/$(CHECK_SLICE_LEVEL)/scan_chains.txt,chain list of gemv_slice)
+	$(call need_file,scan_shift,$(BUILD)/$(CHECK_TOP_LEVEL)/scan_chains.txt,chain list of gemv_engine)
 	python3 scripts/scan_shift.py --top gemv_engine --netlist $(CHECK_TOP_NETLIST) \
-	  --chains $(BUILD)/gemv_engine/scan_chains.txt \
-	  --block gemv_slice $(CHECK_SLICE_NETLIST) $(BUILD)/gemv_slice/scan_chains.txt \
+	  --chains $(BUILD)/$(CHECK_TOP_LEVEL)/scan_chains.txt \
+	  --block gemv_slice $(CHECK_SLICE_NETLIST) $(BUILD)/$(CHECK_SLICE_LEVEL)/scan_chains.txt \
 	  --library $< --work $(SCAN_DIR)/gemv_engine --from-flow
 
 # PARASITICS OF EACH LEVEL
 FLAT_DIR := $(CHECKS)/flat
 check_spef = $(if $(call routed,$(2)),$(wildcard $(BUILD)/$(1)/$(basename $(notdir $(2))).spef),$(FLAT_DIR)/$(1).spef)
-CHECK_TOP_SPEF = $(call check_spef,gemv_engine,$(CHECK_TOP_DATABASE))
-CHECK_SLICE_SPEF = $(call check_spef,gemv_slice,$(CHECK_SLICE_DATABASE))
+CHECK_TOP_SPEF = $(call check_spef,$(CHECK_TOP_LEVEL),$(CHECK_TOP_DATABASE))
+CHECK_SLICE_SPEF = $(call check_spef,$(CHECK_SLICE_LEVEL),$(CHECK_SLICE_DATABASE))
 
 $(FLAT_DIR)/%.spef: FORCE
-	$(call need_file,flat_timing,$(CHECK_$(if $(filter gemv_slice,$*),SLICE,TOP)_DATABASE),placed database of $*)
+	$(call need_file,flat_timing,$(CHECK_$(if $(filter gemv_slice%,$*),SLICE,TOP)_DATABASE),placed database of $*)
 	@mkdir -p $(@D)
-	FLAT_TASK=parasitics FLAT_DATABASE=$(CHECK_$(if $(filter gemv_slice,$*),SLICE,TOP)_DATABASE) FLAT_SPEF=$@ \
+	FLAT_TASK=parasitics FLAT_DATABASE=$(CHECK_$(if $(filter gemv_slice%,$*),SLICE,TOP)_DATABASE) FLAT_SPEF=$@ \
 	  $(call run_layout,scripts/flat_timing.tcl,$(FLAT_DIR)/parasitics_$*.log)
 
 # FLAT TIMING
@@ -161,7 +165,7 @@ expect_failure = @mkdir -p $(BAD_DIR); { $(2); } > $(BAD_DIR)/$(1).log 2>&1; sta
 	  echo "FAIL $(1): exit $$status without '$(3)', see $(BAD_DIR)/$(1).log"; exit 1; \
 	fi
 
-check-bad-inputs: $(BAD_INPUTS) check-scan-example
+check-bad-inputs: $(BAD_INPUTS) check-scan-example bad-pins
 
 bad-slvt:
 	$(call expect_failure,$@,python3 scripts/slvt_share.py tests/cases/checks/slvt/gemv_engine.def tests/cases/checks/slvt/gemv_slice.def,^FAIL slvt_share: 12 of 30 cells SLVT (40.0%))
@@ -186,8 +190,8 @@ bad-flow:
 # FLOW CLOSURE
 # The last stage of each level against its bars, misses passing only where signoff/pending lists them.
 check-flow:
-	python3 scripts/check_flow.py gemv_slice
-	python3 scripts/check_flow.py gemv_engine
+	python3 scripts/check_flow.py $(CHECK_SLICE_LEVEL)
+	python3 scripts/check_flow.py $(CHECK_TOP_LEVEL)
 
 # The hand-written example with two levels, lockup latches and inverting flops must pass.
 check-scan-example: $(CELL_MODELS)/cells.f
@@ -197,3 +201,32 @@ check-scan-example: $(CELL_MODELS)/cells.f
 	  --library $< --work $(CHECKS)/scan/example
 
 .DEFAULT_GOAL := $(checks_default_goal)
+
+# PIN COMPARISON
+# Revision B's pins against revision A's: north, south and west in place, east
+# in order and height on the new edge
+PINS_A ?= $(BUILD)/gemv_engine/6_final.def
+PINS_B ?= $(BUILD)/gemv_engine_revb/6_final.def
+PINS_EDGE ?= east
+
+.PHONY: check-pins bad-pins
+check-pins:
+	python3 scripts/compare_pins.py $(PINS_A) $(PINS_B) --edge $(PINS_EDGE)
+
+bad-pins:
+	bash tests/check_pins_bad.sh
+
+# FLOORPLAN
+# Outline, pin sides, keep-outs, layers and scan chains on the placed layout of
+# each level. Utilization is judged where its limit applies: at the floorplan in
+# revision A, whose outline it sized, and on the final layout in revision B.
+FLOORPLAN_STAGE := $(if $(filter B,$(CHECK_REVISION)),6_final,2_floorplan)
+
+.PHONY: check-floorplan
+check-floorplan:
+	@status=0; for level in $(CHECK_SLICE_LEVEL) $(CHECK_TOP_LEVEL); do \
+	  FLOORPLAN_DEF=$(BUILD)/$$level/3_place.def FLOORPLAN_REVISION=$(CHECK_REVISION) \
+	  FLOORPLAN_UTILIZATION_DEF=$(BUILD)/$$level/$(FLOORPLAN_STAGE).def \
+	  FLOORPLAN_BLOCK_LEF=$(BUILD)/$(CHECK_SLICE_LEVEL)/abstract/gemv_slice.lef \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
+	done; exit $$status

@@ -159,9 +159,41 @@ if {$def_design eq "gemv_slice"} {
     if {$core_area <= 0} {
         stop "$def_file has no rows, so no core area"
     }
-    set used 0.0
+    set masters {}
     foreach inst [concat $cells $macros] {
-        set master [$inst getMaster]
+        lappend masters [$inst getMaster]
+    }
+    # The limit applies to the stage that FLOORPLAN_UTILIZATION_DEF names, whose
+    # outline is the same: the floorplan in revision A, the final layout in B.
+    set stage_def [env_or FLOORPLAN_UTILIZATION_DEF $def_file]
+    if {$stage_def ne $def_file} {
+        if {![file readable $stage_def]} {
+            stop "no readable DEF in FLOORPLAN_UTILIZATION_DEF ('$stage_def')"
+        }
+        set masters {}
+        set channel [open $stage_def]
+        set inside 0
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^COMPONENTS\s} $line]} {
+                set inside 1
+            } elseif {[regexp {^END COMPONENTS} $line]} {
+                break
+            } elseif {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+                set master [[ord::get_db] findMaster $master_name]
+                if {$master eq "NULL"} {
+                    close $channel
+                    stop "$stage_def names master $master_name, which no LEF holds"
+                }
+                lappend masters $master
+            }
+        }
+        close $channel
+        if {![llength $masters]} {
+            stop "$stage_def has no components"
+        }
+    }
+    set used 0.0
+    foreach master $masters {
         if {[$master getType] eq "CORE_SPACER"} {
             continue
         }
@@ -169,7 +201,8 @@ if {$def_design eq "gemv_slice"} {
     }
     set utilization [expr {100.0 * $used / $core_area}]
     report_check utilization [expr {$utilization <= $utilization_limit}] \
-        [format "%.1f%% of %.0f um2 (revision %s, at most %.0f%%)" $utilization $core_area $revision $utilization_limit]
+        [format "%.1f%% of %.0f um2 in %s (revision %s, at most %.0f%%)" $utilization $core_area \
+            [file tail $stage_def] $revision $utilization_limit]
 }
 
 # MACROS
