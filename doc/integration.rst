@@ -2,52 +2,99 @@ Integration notes for gemv_engine
 =================================
 
 ``gemv_engine`` is delivered as a hard macro in two revisions with the same
-logic. Revision A is 491.52 x 307.2 um. Revision B is 466.94 x 307.2 um and leaves a
-strip along the east edge to the vector unit. The chip places 16 engines.
-Ports, registers and their protocols are defined in *Interface of
+logic. Revision A is 491.52 x 307.2 um. Revision B is 466.944 x 307.2 um and
+leaves a strip along the east edge to the vector unit. The chip places 16
+engines. Ports, registers and their protocols are defined in *Interface of
 gemv_engine*, and the derivation of the sizes and budgets below is in
 *Specification of gemv_engine*.
 
 Views
 -----
 
-Each revision is delivered with the following views, built from the same
-checkout and signed off together.
+``make handoff REVISION=A`` collects the views of revision A from its routed
+layouts into ``build/handoff/revision_a/``, and ``REVISION=B`` does the same
+for revision B in ``build/handoff/revision_b/``. Both folders hold the same
+files:
 
-==================  ==========================================================
-View                Content
-==================  ==========================================================
-GDS                 the whole block, slices and SRAM macros included
-LEF                 outline, signal pins, supply pins on M9, obstructions on
-                    M1 to M9
-Liberty             timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and
-                    FF (0.77 V, 0 C)
-netlist             final Verilog netlist with the scan chains stitched
-SPEF                parasitics at maximum RC (SS) and minimum RC (FF)
-SDC                 modes ``func`` and ``shift`` with the budgets below
-==================  ==========================================================
+=========================  ==================================================  ==================
+File                       Content                                             Corner
+=========================  ==================================================  ==================
+``gemv_engine.gds``        the whole block with the four slices merged in
+``gemv_engine.v``          final netlist of the top, which instantiates
+                           ``gemv_slice`` four times
+``gemv_slice.v``           final netlist of the slice
+``gemv_engine.lef``        abstract of the block: outline, signal pins,
+                           supply pins, obstructions on M1 to M9
+``gemv_slice.lef``         abstract of the slice, for reading the two
+                           netlists or the GDS by level
+``gemv_engine_SS.lib``     timing model of the block                           SS, 0.63 V, 100 C
+``gemv_engine_TT.lib``     timing model of the block                           TT, 0.7 V, 25 C
+``gemv_engine_FF.lib``     timing model of the block                           FF, 0.77 V, 0 C
+``gemv_engine.spef``       parasitics of the top's own nets                    every corner
+``gemv_slice.spef``        parasitics of one slice, for each of the four       every corner
+``gemv_engine.func.sdc``   constraints of the block, functional mode
+``gemv_engine.shift.sdc``  constraints of the block, scan shift
+``gemv_slice.func.sdc``    constraints of the slice, functional mode
+``gemv_slice.shift.sdc``   constraints of the slice, scan shift
+``derate.sdc``             derates that the four SDC files read
+``MANIFEST.txt``           size and SHA-256 of every file above
+=========================  ==================================================  ==================
 
-The SRAM macros have typical views only. Their delays at SS and FF are
-scaled by the standard cells' own ratio between corners, so every timing
-figure on an SRAM path, and the Liberty arcs that contain one, are
-estimates.
+Both netlists hold every placed cell, the fill and tap cells included, with
+the scan chains stitched. The top's netlist instantiates the module of the
+slice's netlist, so the two are read together.
+
+The SRAM macros are the kit's fakeram views, which have a typical view only
+and no layout. Their cells in the GDS are empty, and the chip must put the
+real memories' layouts in their place. Their typical delays are scaled in
+``derate.sdc`` by the standard cells' own ratio between corners, and that file
+applies the scaling at every corner, TT included. Every timing figure on an
+SRAM path, and every Liberty arc that contains one, is therefore an estimate.
+
+The ASAP7 kit has one RC rule set, so each level has one SPEF, which serves
+every corner.
+
+The timing models are written one corner a session, from the routed block
+and its SPEF, with each slice timed by its own model of the same corner.
+Their constraints are the functional ones without the driving cells and
+without the case analysis on ``scan_en``, so the models also carry the arcs
+that shift uses (``scan_en``, ``scan_in`` and ``scan_out``). Note the
+following when reading them:
+
+* The insertion delay of each clock is in the model, as the minimum and
+  maximum clock tree paths of ``clk`` and ``reg_clk``.
+* The setup and hold checks and the minimum period already contain the
+  block's own derates from ``derate.sdc``. The clock-to-output and clock tree
+  delays do not, so the chip's own derate applies to those alone.
+* The lockup latches between the scan chain segments are left out. They only
+  pass scan data at 10 ns, and timed at the functional period they would set
+  the minimum period of ``clk``.
+
+The SDC files read ``derate.sdc`` from their own folder. They also read the
+sign-off command's helper ``/opt/signoff/sdc.tcl``, whose ``at_mean_arrival``
+counts each port budget from the mean clock arrival at the port registers. A
+chip flow without that installation must put its own latency reference in
+those lines.
 
 Pins
 ----
 
-=====  =============================================  =====  ===============
+=====  =============================================  =====  ======================
 Edge   Pins                                           Layer  Position
-=====  =============================================  =====  ===============
-west   ``w_*`` weight input (263)                     M6     around y = 145
-east   ``a_*`` activation load (130)                  M6     around y = 145
-south  ``r_*`` result drain (131)                     M7     x = 197 to 267
-north  ``reg_*``, ``idle``, clocks, resets, scan      M7     x = 197 to 267
-=====  =============================================  =====  ===============
+=====  =============================================  =====  ======================
+west   ``w_*`` weight input (263)                     M6     y = 120.0 to 187.1 um
+east   ``a_*`` activation load (130)                  M6     y = 137.0 to 170.1 um
+south  ``r_*`` result drain (131)                     M7     x = 198.7 to 265.2 um
+north  ``reg_*``, ``idle``, clocks, resets, scan      M7     x = 202.8 to 261.1 um
+       (115)
+=====  =============================================  =====  ======================
 
-North, south and west pins are at the same place, layer and order in both
-revisions. The east pins are in the same order, on the same layer and at the
-same heights, on the east edge of each revision. The block uses every layer
-up to M9, so no chip wiring may cross it.
+The west and east pins are centred on the channel between the slices, and
+the north and south pins lie within x = 197 to 267 um, inside the column of
+both revisions. North, south and west pins are at the same place, layer and
+order in both revisions. The east pins are in the same order, on the same
+layer and at the same heights, on the east edge of each revision. The block
+uses every layer up to M9, so no chip wiring may cross it.
 
 Clocks and budgets
 ------------------
@@ -58,16 +105,18 @@ the chip may use outside the block, counted from the mean clock arrival at
 the block's port registers. The block's clock insertion delay is in its
 Liberty model.
 
-==================================  ===========  ========================
-Ports                               Clock        Outside the block
-==================================  ===========  ========================
-``w_*`` (west)                      ``clk``      320 ps, in and out
-``a_*`` (east)                      ``clk``      285 ps, in and out
-``r_*`` (south)                     ``clk``      355 ps, in and out
-``reg_*`` (north)                   ``reg_clk``  45% of the period
-``idle`` (north)                    ``clk``      50% of the period
-``scan_in``, ``scan_out`` in shift  both         4 ns of 10 ns
-==================================  ===========  ========================
+=====================================  ===========================  ===================
+Ports                                  Clock                        Outside the block
+=====================================  ===========================  ===================
+``w_*`` (west)                         ``clk``                      320 ps, in and out
+``a_*`` (east)                         ``clk``                      285 ps, in and out
+``r_*`` (south)                        ``clk``                      355 ps, in and out
+``reg_*`` (north)                      ``reg_clk``                  45% of the period
+``idle`` (north)                       ``clk``                      50% of the period
+``scan_in``, ``scan_out`` functional   ``clk`` (chain 16:           50% of the period
+                                       ``reg_clk``)
+``scan_in``, ``scan_out`` in shift     both                         4 ns of 10 ns
+=====================================  ===========================  ===================
 
 The budgets assume that each input is driven by ``BUFx2_ASAP7_75t_R`` and
 that each output sees 4 fF, or 8 fF on the result drain.
@@ -88,21 +137,31 @@ Scan
 ----
 
 The block is full scan with 17 chains on ``scan_in[16:0]`` and
-``scan_out[16:0]``, enabled by ``scan_en``. Chains 0 to 15 hold the ``clk``
-flops and pass through all four slices, and chain 16 holds the ``reg_clk``
-flops. Both clocks shift at 100 MHz. A core chain is about 3,900 flops long,
-so a full load takes about 39 us. The chain order is the one in the
-delivered netlist.
+``scan_out[16:0]``, enabled by ``scan_en``. Chain k of chains 0 to 15 holds
+828 or 829 ``clk`` flops of the top and then passes through chain k of each
+slice (1,202 or 1,203 flops) from ``u_slice0`` to ``u_slice3``, with a lockup
+latch before each slice. A core chain is thus about 5,640 flops long, and a
+full load takes about 56.4 us at 100 MHz. Chain 16 holds the 81
+``reg_clk`` flops. The chain order is the one in the delivered netlists.
 
 Supply
 ------
 
-The block's supply pins are its VDD and VSS straps on M9, over an M8 grid
-that feeds the slices' M5 straps. The static IR drop inside the block is
-held to 3% of the supply, shared as 1.0% in the top's grid and 2.0% within a
-slice, because the drops of the two levels add. The drop in the chip's grid
-above the M9 pins is outside this share. At full load the block draws about
-150 mW at TT (0.7 V), about 215 mA, of which 72 mW is in its 28 SRAM macros.
+The block's supply pins are its VDD and VSS straps on M9, 1.6 um wide with
+each net repeating every 10.8 um, over an M8 grid that feeds the slices' M5
+straps. The LEF also shows the ends of the rails and of the M6 and M8 straps
+on the west edge as supply pin shapes. The chip connects to the M9 straps.
+
+The static IR drop inside the block is held to 3% of the supply, shared as
+1.0% in the top's grid and 2.0% within a slice, because the drops of the two
+levels add. The drop in the chip's grid above the M9 pins is outside this
+share.
+
+The plan put the full load at about 150 mW at TT (0.7 V), 72 mW of it in the
+28 SRAM macros at 3 mW a 256x128 and 1.5 mW a 256x32. Sign-off measured
+345.3 mW at TT on the workload, 326.1 mW of it in the slices and their SRAMs
+(runs/engine_signoff_2.rst, on an earlier layout), which is about 490 mA at
+0.7 V. The chip's grid should be sized for the measured figure.
 
 Idle output
 -----------
@@ -118,31 +177,35 @@ idle engine with ``clk`` running is accepted within 4 cycles.
 Revision B
 ----------
 
-Revision B gives the vector unit to the east a strip 24.58 um wide (5% of
-the block's width) over the full height of 307.2 um, at x = 466.94 to
-491.52 um of revision A's footprint. Each slice is 8.81 um narrower, at 63.0%
-utilization at the floorplan against a limit of 66%. Both revisions are
-delivered until the strip is approved, and a script compares their pins for
-drift. Revision B has not been laid out yet.
+Revision B gives the vector unit to the east a strip 24.576 um wide (5% of
+revision A's width) over the full height of 307.2 um, at x = 466.944 to
+491.52 um of revision A's footprint. The column stays 100.8 um wide. Each
+slice is 176.448 um wide, 8.832 um narrower than in revision A, and the gaps
+beside the column close from 10.08 to 6.624 um. Both revisions are delivered
+until the strip is approved, and a script compares their pins for drift.
+Revision B has not been laid out yet.
 
 Status of the figures
 ---------------------
 
-Both levels of revision A have been placed, routed and streamed to GDS. The
-figures below say where each stands.
+Both levels of revision A have been placed, routed and streamed to GDS, and
+their views are built from those layouts. These layouts have not yet had a
+whole sign-off run. The figures above stand as follows.
 
 =============================================  ===============================
 Figure                                         Status
 =============================================  ===============================
 outline and pins of revision A                 from the routed layouts
-outline of revision B                          re-derived, not laid out
+outline of revision B                          from the flow's settings, not
+                                               laid out
 timing of SRAM paths                           estimate at every stage, since
                                                the SRAM views are typical only
 slice power and IR drop                        measured by sign-off on the
-                                               workload: 74.7 mW, 0.62%
-top IR drop                                    measured: 3.77% against 1.0%,
-                                               open
-scan chain length                              from the stitched layouts: 16
-                                               chains of 1,194 flops a slice
+                                               workload: 74.1 mW, 0.52%
+                                               (earlier layout)
+block power and top IR drop                    measured by sign-off on the
+                                               workload: 345.3 mW, 0.87%
+                                               against 1.0% (earlier layout)
+scan chain length                              from the stitched layouts
 pin comparison of the two revisions            not yet run
 =============================================  ===============================

@@ -508,8 +508,8 @@ The design is full scan with muxed scan flops, and each clock gate (ICGx)
 has its SE on ``scan_en``, so all clocks run in shift. There are 17 chains
 shifted at 100 MHz. Each chain k from 0 to 15 runs through the top's ``clk``
 flops and then through chain k of ``u_slice0`` to ``u_slice3``, and chain 16
-holds the ``reg_clk`` flops. With about 13,000 flops a slice and 10,000 in
-the top, a core chain is about 3,900 flops long (estimate).
+holds the ``reg_clk`` flops. With 19,243 flops a slice and about 13,300 in
+the top, a core chain is about 5,640 flops long.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -540,6 +540,50 @@ the slice's port register takes the first half and sets the enable, and at
 the fourth the root gate passes an edge to the stream buffer's logic.
 Acceptance does not wait for a slice to wake, and the slice runs before its
 FIFO could fill.
+
+Clock trees
+~~~~~~~~~~~
+
+Both trees are built of LVT buffers (BUFx12, BUFx16f and BUFx24) and routed on
+M4 and M5, at the top up to M7. The insertion delay matters mostly through
+OCV: 5% of the part of two clock paths that they do not share comes off
+every hold check and every port budget.
+
+A slice's clock enters on its column edge, 60 um above its south edge, and
+its farthest register lies about 260 um away along rows and columns. A
+repeated clock line costs about 0.8 ps/um at SS, so that corner is reached no
+earlier than about 200 ps after the pin. The root gate, a clock gate near the
+registers and the last buffer add about 100 ps, so the floor is near 300 ps
+at SS. The builder balances about 1,300 clock gates of 8 to 15 registers and
+2,060 free registers in clusters of up to 40 sinks within 60 um, which takes
+a few more levels. The target is a mean register latency of 400 ps at SS.
+The root gate stands 6 um from the pin, where the wake logic in the port
+strip reaches its enable within the cycle.
+
+The builder delays every branch to its deepest one. The data registers of the
+stream and tile ports sit behind 21 gates of their own beside the pins, and
+would then be clocked some 80 ps after the mean at SS. Once the tree is
+built, each of these gates is moved up the tree to the net whose arrival puts
+its registers 20 ps ahead of the mean, inside the 30 ps that sign-off allows
+for registers on port paths. The top drives every slice input from a
+register whose clock is balanced to the slice's mean, so an input changes no
+earlier than that register's clock-to-output at FF: 26.8 ps for
+``SDFHx1_ASAP7_75t_L`` at its smallest slew and load, 25.5 ps with the early
+derate. Less 5 ps for the top's registers clocked ahead of the slice's mean,
+the slice's inputs other than scan have a minimum delay of 20 ps, and its
+outputs and scan inputs keep 0.
+
+At the top the clock enters on the north edge. The builder clocks the top's
+own registers. The slices get a branch of their own: a buffer under the pin,
+a repeater at most every 45 um down the column to the centre between the four
+slice clock pins, a split north and south, and a buffer beside each pin, so
+that the four slices are clocked alike. The slices' registers are then
+clocked at their pin arrival plus the mean latency that the slice's flow
+measures behind its clock pin at SS, and whichever side comes early is
+delayed by whole buffers until the two means agree within half a buffer's
+delay. The top's insertion delay thus follows from the slice's: about 120 ps
+to the slice pins and 375 ps inside at SS, so the target is about 500 ps at
+SS. Latency and skew of each level and corner are in the README.
 
 Floorplan
 ---------
@@ -574,24 +618,14 @@ it at 60.0% and frozen with the RTL. The flow keeps a 9.12 um channel between
 north and south, 10.08 um gaps beside the column and a column 100.8 um wide,
 all on the placement grid.
 
-Revision B takes 5% of the width, 24.58 um, for the neighbour's strip. The
-column and channel do not shrink, so the slices and the gaps beside the
-column take the cut: each slice narrows by 8.81 um to 176.47 um and the gaps
-close from 10.08 to 6.6 um, which moves the column 12.29 um west. At the
-floorplan a slice then sits at 63.0%. Placement repair, hold buffers and the
-clock tree added 4.3 points to revision A's slice (64.3% in the final
-layout), so revision B's slice would reach about 67.5% unless the hold
-padding on its input ports shrinks, against the limit of 66%. This is the
-main risk of revision B, which has not been laid out.
-
 ========================  ===================  ===================  ===============
 Region                    Revision A, x (um)   Revision B, x (um)   y (um)
 ========================  ===================  ===================  ===============
-``u_slice0`` (R0)         0 to 185.28          0 to 176.47          158.16 to 307.2
-``u_slice2`` (R0)         0 to 185.28          0 to 176.47          0 to 149.04
-top column                195.36 to 296.16     183.07 to 283.87     0 to 307.2
-``u_slice1`` (MY)         306.24 to 491.52     290.47 to 466.94     158.16 to 307.2
-``u_slice3`` (MY)         306.24 to 491.52     290.47 to 466.94     0 to 149.04
+``u_slice0`` (R0)         0 to 185.28          0 to 176.448         158.16 to 307.2
+``u_slice2`` (R0)         0 to 185.28          0 to 176.448         0 to 149.04
+top column                195.36 to 296.16     183.072 to 283.872   0 to 307.2
+``u_slice1`` (MY)         306.24 to 491.52     290.496 to 466.944   158.16 to 307.2
+``u_slice3`` (MY)         306.24 to 491.52     290.496 to 466.944   0 to 149.04
 ========================  ===================  ===================  ===============
 
 In a slice the data flows from the die edge toward the column. The stream
@@ -620,20 +654,23 @@ pins lie inside the column in both revisions.
 Revision B
 ~~~~~~~~~~
 
-Revision B cedes a strip 5% of the block's width (23.2 um) along the east
-edge, at the same height, so the block is 440.8 x 290 um. The column and the
-channels do not shrink, so the slices and gaps take the cut:
+Revision B cedes a strip of 5% of revision A's width, 24.576 um, along the
+east edge at the same height, so the block is 466.944 x 307.2 um. The column
+and the channel do not shrink, so the slices and the gaps beside the column
+take the cut. Each slice narrows by 8.832 um to 176.448 um, a multiple of the
+48 nm pin grid, and the gaps close from 10.08 to 6.624 um, which moves the
+column 12.288 um west (``2 x 8.832 + 2 x 3.456 = 24.576`` um). The height, and
+with it every slice pin, stays as in revision A.
 
-* With 10 um gaps, a slice would be ``(440.8 - 120) / 2 = 160.4`` um wide and
-  reach 64.3%, leaving only 1.7 points below the 66% limit.
-* We narrow each slice by 8.2 um to 163.8 um, giving 60% x 172 / 163.8 =
-  63.0% and 3 points for growth after synthesis.
-* The gaps beside the column close from 10 to 6.6 um, which makes the cut
-  ``2 x 8.2 + 2 x 3.4 = 23.2`` um, and the column moves 11.6 um west.
+The reshape is judged on revision A's final layout. A slice's cells, taps and
+macros do not depend on its width, so revision B's slice ends at ``185.28 /
+176.448 = 1.050`` times revision A's final utilization, which must stay at or
+under 66%. Revision A's final slice must therefore end at 62.85% or less.
+Its figure, and revision B's own, are in the README's targets table.
 
-The logic is unchanged. North, south and west pins keep position, layer and
-order, and the east pins keep order, layer and height on the new edge. A
-script compares the two revisions' pins.
+The logic and netlists are revision A's. North, south and west pins keep
+position, layer and order, and the east pins keep order, layer and height on
+the new edge. ``scripts/compare_pins.py`` compares the two revisions' pins.
 
 Power grid
 ----------
@@ -703,7 +740,7 @@ Item            Budget
 ==============  ==============================================================
 cells           70,000 a slice (decoders 27,000, MAC and scaling 18,000,
                 fetch, crossbar and tile 10,000, the rest 15,000), 25,000 top
-flip-flops      about 13,000 a slice
+flip-flops      about 13,000 a slice (19,243 after synthesis)
 throughput      63.4 weights a cycle with each set at 4 bits a weight or less
 SLVT            25% of cells at most, for the decoder loop, fetch and crossbar
 idle power      15% of full-load cell power at most
