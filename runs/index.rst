@@ -3,8 +3,9 @@ Runs
 
 One row a run that reached a stage worth recording. WNS, TNS and hold are in
 ps at SS (hold over SS and FF), from the flow's own timing unless the stage
-says extracted or sign-off; area is the slice's utilization (cells, taps and
-macros over the core) or the engine's placed cell area. The records beside
+says extracted or sign-off; hold buffers are those in the level's layout; area
+is the slice's utilization (cells, taps and macros over the core) or the
+engine's placed cell area. The records beside
 this file give the paths, causes and fixes.
 
 .. list-table::
@@ -16,6 +17,7 @@ this file give the paths, causes and fixes.
      - WNS
      - TNS
      - Hold
+     - Hold buffers
      - Overflow
      - DRC
      - Area
@@ -29,6 +31,7 @@ this file give the paths, causes and fixes.
      -
      -
      - 61.1%
+     -
      - first_placement.rst
    * - P1
      - gemv_engine
@@ -40,12 +43,14 @@ this file give the paths, causes and fixes.
      -
      -
      - first_placement.rst
+     -
    * - S1
      - gemv_slice
      - clock tree
      - -44.0
      - -540.8
      - 469 ends
+     -
      -
      -
      - 62.2%
@@ -58,6 +63,7 @@ this file give the paths, causes and fixes.
      - +1.2
      -
      -
+     -
      - 63.9%
      - slice_routing.rst
    * - S3
@@ -68,6 +74,7 @@ this file give the paths, causes and fixes.
      - +6.4
      -
      -
+     -
      - 63.2%
      - slice_routing.rst
    * - S4
@@ -76,6 +83,7 @@ this file give the paths, causes and fixes.
      - -23.5
      - -579.2
      - -0.7
+     -
      - 1 edge
      - 0
      - 64%
@@ -86,6 +94,7 @@ this file give the paths, causes and fixes.
      - -73.9
      - -484.6
      - +9.5
+     -
      - 2 edges
      - 0
      - 64%
@@ -96,6 +105,7 @@ this file give the paths, causes and fixes.
      - -221.6
      - -10,071
      - +10.4
+     -
      - 1 edge
      -
      -
@@ -106,6 +116,7 @@ this file give the paths, causes and fixes.
      - -11.9
      - -55.1
      - +9.9
+     -
      - 0
      - 3
      - 64.6%
@@ -116,6 +127,7 @@ this file give the paths, causes and fixes.
      - -11.9
      - -55.1
      - +9.9
+     -
      - 0
      - 3
      - 64.6%
@@ -126,6 +138,7 @@ this file give the paths, causes and fixes.
      - -91.4
      - -4,528.7
      - +5.7
+     -
      - 0
      - 0
      -
@@ -136,6 +149,7 @@ this file give the paths, causes and fixes.
      - -11.7
      - -277
      - +10.1
+     -
      - 0
      - 4 router, 1 deck
      - 64.6%
@@ -146,6 +160,7 @@ this file give the paths, causes and fixes.
      - +1.4
      - 0
      - +7.3
+     -
      - 0
      - 0
      - 64.3%
@@ -156,6 +171,7 @@ this file give the paths, causes and fixes.
      - +9.4
      - 0
      - +9.8
+     -
      - 0
      - 0
      -
@@ -166,6 +182,7 @@ this file give the paths, causes and fixes.
      - +5.2
      - 0
      - +8.3
+     -
      - 0
      - 0
      -
@@ -176,6 +193,7 @@ this file give the paths, causes and fixes.
      - +2.4
      - 0
      - +9.1
+     -
      - 0
      - 0 router, 2 deck
      - 64.3%
@@ -186,6 +204,7 @@ this file give the paths, causes and fixes.
      - +8.8
      - 0
      - +8.8
+     -
      - 0
      - 0 router, 1 deck
      -
@@ -196,6 +215,7 @@ this file give the paths, causes and fixes.
      - +1.4 / +5.2
      - 0
      - +7.3 / +8.3
+     -
      - 0
      - 0
      - 64.3%
@@ -210,12 +230,14 @@ this file give the paths, causes and fixes.
      -
      -
      - router_layers.rst
+     -
    * - M1S
      - gemv_slice
      - final, routed from M2
      - +2.3
      - 0
      - +7.1
+     - 6,091
      - 0
      - 0
      - 64.3%
@@ -226,6 +248,7 @@ this file give the paths, causes and fixes.
      - +1.2
      - 0
      - +9.0
+     - 5,335
      - 0
      - 0
      -
@@ -240,6 +263,7 @@ this file give the paths, causes and fixes.
      - 0 deck (V0.M1.AUX.3)
      -
      - router_layers.rst
+     -
    * - SO5
      - gemv_engine
      - sign-off drc only, of M1E, stopped
@@ -250,6 +274,7 @@ this file give the paths, causes and fixes.
      - no result
      -
      - router_layers.rst
+     -
    * - FT1
      - both
      - flat timing of M1S and M1E
@@ -259,4 +284,93 @@ this file give the paths, causes and fixes.
      -
      -
      -
+     -
      - router_layers.rst
+   * - C1
+     - gemv_slice
+     - final
+     - +5.5
+     - 0
+     - +10.1
+     - 5,711
+     - 0
+     - 0
+     - 64.0%
+     - clock_and_hold.rst
+   * - C2
+     - gemv_slice
+     - final
+     - +7.1
+     - 0
+     - +9.3
+     - 2,821
+     - 0
+     - 0
+     - 63.1%
+     - clock_and_hold.rst
+   * - C3
+     - gemv_slice
+     - final, dropped
+     - -6.5
+     - -11.8
+     - +9.0
+     - 3,266
+     - 0
+     - 0
+     - 63.5%
+     - clock_and_hold.rst
+   * - C4
+     - gemv_slice
+     - final
+     - +12.2
+     - 0
+     - +10.6
+     - 3,062
+     - 0
+     - 0
+     - 63.2%
+     - clock_and_hold.rst
+   * - C5
+     - gemv_slice
+     - final
+     - +18.5
+     - 0
+     - +0.3
+     - 933
+     - 0
+     - 0
+     - 62.6%
+     - clock_and_hold.rst
+   * - C6
+     - gemv_engine
+     - clock tree, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_and_hold.rst
+   * - C7
+     - gemv_engine
+     - final
+     - +18.8
+     - 0
+     - +1.5
+     - 1,634
+     - 0
+     - 0
+     -
+     - clock_and_hold.rst
+   * - FT2
+     - both
+     - flat timing of C5 and C7
+     - 0.0
+     - 0
+     - +0.3
+     -
+     -
+     -
+     -
+     - clock_and_hold.rst
