@@ -1,20 +1,24 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/lib/eco.tcl
 source $::env(FLOW_DIR)/gemv_slice/setup.tcl
+if {![info exists eco_from]} {
+    set eco_from 5_route
+    set eco_to 5_1_eco
+}
 
 # The routed slice is mended in place: the last setup and hold misses are repaired on
 # the extracted wires of 5_route, and cells at the router's markers are resized or
 # moved. Only the nets that these edits touch are routed again.
 load_kit $timing_corners
-load_stage 5_route
+load_stage $eco_from
 set ::clock_tree_built 1
 load_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_wire_estimates
 set_dont_use $kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_spef $build_dir/5_route.spef
-report_stage 5_1_eco.before
+read_spef $build_dir/$eco_from.spef
+report_stage $eco_to.before
 
 set before [cell_snapshot]
 global_route -start_incremental
@@ -25,17 +29,20 @@ global_route -start_incremental
 # routed again. Setup repair keeps hold. The hold margin is just under zero, so that
 # hold repair mends ends that miss on these wires and pads none that meet.
 repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin
-trim_excess_hold_buffers $eco_hold_reserve
+if {$eco_from eq "5_route"} {
+    trim_excess_hold_buffers $eco_hold_reserve
+}
 if {[sta::worst_slack -max] < 0} {
     trim_hold_buffers $eco_hold_reserve
     repair_timing -setup
 }
-if {[sta::worst_slack -min] < 0} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+set hold_floor [expr {$eco_from eq "5_route" ? $eco_hold_margin : $eco_final_hold_margin}]
+if {[sta::worst_slack -min] < $hold_floor} {
+    repair_timing -hold -hold_margin $hold_floor
 }
 
 # ROUTER MARKERS
-set drc_file $report_dir/5_route.drc.rpt
+set drc_file $report_dir/$eco_from.drc.rpt
 set drc [count_drc $drc_file]
 mend_markers $drc_file
 
@@ -44,13 +51,13 @@ mend_markers $drc_file
 # the same way, at most twice.
 foreach round {1 2 3} {
     if {![llength [touched_nets $before]]} {
-        puts "5_1_eco: no wires to change"
+        puts "$eco_to: no wires to change"
         break
     }
     legalize_edits $before
-    set drc_file $report_dir/5_1_eco.$round.drc.rpt
+    set drc_file $report_dir/$eco_to.$round.drc.rpt
     set drc [route_edits $before $drc_file]
-    puts "5_1_eco: router violations $drc after round $round"
+    puts "$eco_to: router violations $drc after round $round"
     if {$drc == 0 || $round == 3} {
         break
     }
@@ -58,14 +65,14 @@ foreach round {1 2 3} {
     global_route -start_incremental
     mend_markers $drc_file
 }
-file copy -force $drc_file $report_dir/5_1_eco.drc.rpt
+file copy -force $drc_file $report_dir/$eco_to.drc.rpt
 
-save_stage 5_1_eco
+save_stage $eco_to
 
 # The stage is reported on its own extracted wires, written after the database as in
 # the routing stage.
 extract_parasitics -ext_model_file $kit_rc_rules
-write_spef $build_dir/5_1_eco.spef
-read_spef $build_dir/5_1_eco.spef
-report_stage 5_1_eco
-post_status 5_1_eco [route_overflow 5_route] $drc
+write_spef $build_dir/$eco_to.spef
+read_spef $build_dir/$eco_to.spef
+report_stage $eco_to
+post_status $eco_to [route_overflow 5_route] $drc
