@@ -18,10 +18,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # functional ports
+# As in functional mode, the top's registers drive these inputs, so they change
+# no earlier than 20 ps after the mean clock arrival.
+set earliest 20
 set inputs [get_ports {rst_n strm_valid strm_data* strm_header strm_last tile_valid tile_data* res_ready job_start job_abort job_rows* job_groups* job_code_count* job_code_symbol*}]
 set outputs [get_ports {strm_ready tile_ready res_valid res_data* job_alive job_mac job_done job_error job_cause*}]
 set_input_delay {*}$outside -max 4000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min $earliest $inputs
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 

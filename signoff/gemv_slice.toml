@@ -47,9 +47,17 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = "*"
+name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.020, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
