@@ -278,6 +278,8 @@ signoff:
 	    $(call signoff_step,$${check}_$$revision,$(MAKE) $$check CHECK_REVISION=$$revision); \
 	  done; \
 	done
+	@$(call signoff_step,equiv_revision_a,$(MAKE) equiv)
+	@$(call signoff_step,equiv_revision_b,$(MAKE) equiv-revb)
 	@$(call signoff_step,check-pins_engine,$(MAKE) check-pins)
 	@$(call signoff_step,check-pins_slice,$(MAKE) check-pins PINS_A=$(BUILD)/gemv_slice/6_final.def PINS_B=$(BUILD)/gemv_slice_revb/6_final.def)
 	@$(call signoff_step,check-bad-inputs,$(MAKE) check-bad-inputs)

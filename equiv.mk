@@ -1,4 +1,4 @@
-.PHONY: equiv equiv-slice equiv-engine
+.PHONY: equiv equiv-slice equiv-engine equiv-revb equiv-slice-revb equiv-engine-revb
 
 EQUIV := $(BUILD)/equiv
 EQUIV_THREADS ?= 3
@@ -10,6 +10,8 @@ EQUIV_STAGES := 6_final 5_route 4_cts 3_place 2_floorplan 1_synth
 equiv_netlist = $(firstword $(wildcard $(foreach stage,$(EQUIV_STAGES),$(BUILD)/$(1)/$(stage).v)))
 EQUIV_NETLIST_gemv_slice ?= $(call equiv_netlist,gemv_slice)
 EQUIV_NETLIST_gemv_engine ?= $(call equiv_netlist,gemv_engine)
+EQUIV_NETLIST_gemv_slice_revb ?= $(call equiv_netlist,gemv_slice_revb)
+EQUIV_NETLIST_gemv_engine_revb ?= $(call equiv_netlist,gemv_engine_revb)
 
 EQUIV_CLOCKS_gemv_slice := clk
 EQUIV_CLOCKS_gemv_engine := clk reg_clk
@@ -51,19 +53,23 @@ $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 EQUIV_JOB_KEYS_gemv_engine := control_rule: off
 EQUIV_TIE_PINS_gemv_engine := gemv_slice.scan_in=16
 
-# $(1) level, $(2) target
+# $(1) level, $(2) target, $(3) design. Revision B's levels lay out revision A's
+# netlists, so their proofs take revision A's hints.
 define equiv_proof
-$(2): $$(EQUIV_HINTS_$(1))/hints.lec $(EQUIV)/$(1)/libraries.txt
-	EQUIV_TOP=$(1) EQUIV_NETLIST=$$(EQUIV_NETLIST_$(1)) EQUIV_HINTS=$$(EQUIV_HINTS_$(1)) \
-	EQUIV_LIBRARIES=$(EQUIV)/$(1)/libraries.txt EQUIV_SOURCES="$$(abspath $$(RTL_$(1)))" \
-	EQUIV_BLACKBOXES="$$(BLACKBOXES_$(1))" EQUIV_CLOCKS="$$(EQUIV_CLOCKS_$(1))" EQUIV_REMOVE_PORTS=scan_out \
-	EQUIV_TIE_PINS="$$(EQUIV_TIE_PINS_$(1))" EQUIV_JOB_KEYS="$$(EQUIV_JOB_KEYS_$(1))" \
+$(2): $$(EQUIV_HINTS_$(3))/hints.lec $(EQUIV)/$(3)/libraries.txt
+	EQUIV_TOP=$(3) EQUIV_NETLIST=$$(EQUIV_NETLIST_$(1)) EQUIV_HINTS=$$(EQUIV_HINTS_$(3)) \
+	EQUIV_LIBRARIES=$(EQUIV)/$(3)/libraries.txt EQUIV_SOURCES="$$(abspath $$(RTL_$(3)))" \
+	EQUIV_BLACKBOXES="$$(BLACKBOXES_$(3))" EQUIV_CLOCKS="$$(EQUIV_CLOCKS_$(3))" EQUIV_REMOVE_PORTS=scan_out \
+	EQUIV_TIE_PINS="$$(EQUIV_TIE_PINS_$(3))" EQUIV_JOB_KEYS="$$(EQUIV_JOB_KEYS_$(3))" \
 	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_WORK=$(EQUIV)/$(1)/proof \
-	$$(if $$(call equiv_flow_hints,$(1)),,EQUIV_SYNTH_NETLIST=$(EQUIV)/$(1)/synth/1_synth.v EQUIV_FLOW_SYNTH_NETLIST=$(BUILD)/$(1)/1_synth.v) \
+	$$(if $$(call equiv_flow_hints,$(3)),,EQUIV_SYNTH_NETLIST=$(EQUIV)/$(3)/synth/1_synth.v EQUIV_FLOW_SYNTH_NETLIST=$(BUILD)/$(3)/1_synth.v) \
 	tools/equiv.sh
 endef
 
-$(eval $(call equiv_proof,gemv_slice,equiv-slice))
-$(eval $(call equiv_proof,gemv_engine,equiv-engine))
+$(eval $(call equiv_proof,gemv_slice,equiv-slice,gemv_slice))
+$(eval $(call equiv_proof,gemv_engine,equiv-engine,gemv_engine))
+$(eval $(call equiv_proof,gemv_slice_revb,equiv-slice-revb,gemv_slice))
+$(eval $(call equiv_proof,gemv_engine_revb,equiv-engine-revb,gemv_engine))
 
 equiv: equiv-slice equiv-engine
+equiv-revb: equiv-slice-revb equiv-engine-revb

@@ -36,9 +36,11 @@ if {[sta::worst_slack -max] < 0} {
     trim_hold_buffers $eco_hold_reserve
     repair_timing -setup
 }
-set hold_floor [expr {$eco_from eq "5_route" ? $eco_hold_margin : $eco_final_hold_margin}]
-if {[sta::worst_slack -min] < $hold_floor} {
-    repair_timing -hold -hold_margin $hold_floor
+if {[sta::worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
+if {$eco_from ne "5_route"} {
+    pad_hold_ends $eco_hold_floor $eco_setup_margin
 }
 
 # ROUTER MARKERS

@@ -6,5 +6,5 @@ set eco_to 5_2_eco
 
 # This round mends every end that holds by less than 1 ps, since sign-off's own
 # extraction and timing read the slice's worst hold 0.4 ps lower than the flow.
-set eco_final_hold_margin 1.0
+set eco_hold_floor 1.0
 source $::env(FLOW_DIR)/gemv_engine/eco.tcl

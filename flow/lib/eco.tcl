@@ -357,3 +357,43 @@ proc trim_excess_hold_buffers {hold_reserve} {
     puts "eco: [llength $removed] of [llength $buffers] hold buffers taken off ends that hold without them"
     return [llength $removed]
 }
+
+# HOLD FLOOR
+# Hold repair with a margin of 0 or more pads every end that holds narrowly,
+# over a thousand on the slice. Ends that hold by less than the floor get one
+# buffer each in front of their pin instead, where setup can spare it.
+proc pad_hold_ends {floor setup_reserve} {
+    set text [report_text report_checks -path_delay min -group_path_count 10000 \
+        -endpoint_path_count 1 -slack_max $floor -format end -digits 2]
+    set block [ord::get_db_block]
+    set cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set padded 0
+    foreach {- name} [regexp -all -inline -line {^(\S+/\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+(?:\s+\((?:MET|VIOLATED)\))?\s*$} $text] {
+        lassign [path_delays [report_text report_checks -path_delay max -to $name -digits 2]] setup
+        if {$setup ne "" && $setup < $setup_reserve} {
+            continue
+        }
+        set slash [string last / $name]
+        set inst_name [string range $name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        set net [$iterm getNet]
+        set buffer [odb::dbInst_create $block $cell hold_floor_$padded]
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block hold_floor_net_$padded]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $iterm disconnect
+        $iterm connect $output
+        incr padded
+    }
+    puts "eco: $padded ends that held by less than $floor ps padded with one buffer each"
+}
