@@ -2,7 +2,7 @@ Integration notes for gemv_engine
 =================================
 
 ``gemv_engine`` is delivered as a hard macro in two revisions with the same
-logic. Revision A is 491.52 x 307.2 um. Revision B is 466.944 x 307.2 um and
+logic. Revision A is 491.52 x 307.2 um. Revision B is 465.6 x 307.2 um and
 leaves a strip along the east edge to the vector unit. The chip places 16
 engines. Ports, registers and their protocols are defined in *Interface of
 gemv_engine*, and the derivation of the sizes and budgets below is in
@@ -181,13 +181,15 @@ idle engine with ``clk`` running is accepted within 4 cycles.
 Revision B
 ----------
 
-Revision B gives the vector unit to the east a strip 24.576 um wide (5% of
-revision A's width) over the full height of 307.2 um, at x = 466.944 to
-491.52 um of revision A's footprint. The column stays 100.8 um wide. Each
-slice is 176.448 um wide, 8.832 um narrower than in revision A, and the gaps
-beside the column close from 10.08 to 6.624 um. Both revisions are delivered
-until the strip is approved, and a script compares their pins for drift.
-Revision B has not been laid out yet.
+Revision B gives the vector unit to the east the strip from x = 465.6 to
+491.52 um of revision A's footprint over the full height of 307.2 um, 25.92
+um wide, which covers the 24.576 um (5% of revision A's width) that the
+vector unit asks for. The last 1.344 um are left unused because the top's
+M7 straps and the east slices' feed bars clear each other only at this width
+(doc/spec.rst). The column stays 100.8 um wide. Each slice is 176.448 um
+wide, 8.832 um narrower than in revision A, and the gaps beside the column
+close from 10.08 to 5.952 um. Both revisions are delivered until the strip
+is approved, and ``make check-pins`` compares their pins for drift.
 
 Status of the figures
 ---------------------

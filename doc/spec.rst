@@ -623,9 +623,9 @@ Region                    Revision A, x (um)   Revision B, x (um)   y (um)
 ========================  ===================  ===================  ===============
 ``u_slice0`` (R0)         0 to 185.28          0 to 176.448         158.16 to 307.2
 ``u_slice2`` (R0)         0 to 185.28          0 to 176.448         0 to 149.04
-top column                195.36 to 296.16     183.072 to 283.872   0 to 307.2
-``u_slice1`` (MY)         306.24 to 491.52     290.496 to 466.944   158.16 to 307.2
-``u_slice3`` (MY)         306.24 to 491.52     290.496 to 466.944   0 to 149.04
+top column                195.36 to 296.16     182.4 to 283.2       0 to 307.2
+``u_slice1`` (MY)         306.24 to 491.52     289.152 to 465.6     158.16 to 307.2
+``u_slice3`` (MY)         306.24 to 491.52     289.152 to 465.6     0 to 149.04
 ========================  ===================  ===================  ===============
 
 In a slice the data flows from the die edge toward the column. The stream
@@ -654,13 +654,18 @@ pins lie inside the column in both revisions.
 Revision B
 ~~~~~~~~~~
 
-Revision B cedes a strip of 5% of revision A's width, 24.576 um, along the
-east edge at the same height, so the block is 466.944 x 307.2 um. The column
-and the channel do not shrink, so the slices and the gaps beside the column
-take the cut. Each slice narrows by 8.832 um to 176.448 um, a multiple of the
-48 nm pin grid, and the gaps close from 10.08 to 6.624 um, which moves the
-column 12.288 um west (``2 x 8.832 + 2 x 3.456 = 24.576`` um). The height, and
-with it every slice pin, stays as in revision A.
+Revision B may take at most 95% of revision A's width, 466.944 um, at the same
+height. The column and the channel do not shrink, so the slices and the gaps
+beside the column take the cut. Each slice narrows by 8.832 um to 176.448 um,
+a multiple of the 48 nm pin grid, and the gaps close from 10.08 to 5.952 um,
+which makes the block 465.6 x 307.2 um and moves the column 12.96 um west.
+The last 1.344 um are left unused for the power grid. The feed bars on M7 of
+the east slices sit 0.54 um inside each of their M5 straps, counted from the
+die's east edge, and the top's M7 straps lie 1.68 um past every multiple of
+2.16 um. Both clear each other only where the die width is 1.2 um past a
+multiple of 2.16 um, as revision A's 491.52 um is, and 465.6 um is the
+widest such die within the limit. The height, and with it every slice pin,
+stays as in revision A.
 
 The reshape is judged on revision A's final layout. A slice's cells, taps and
 macros do not depend on its width, so revision B's slice ends at ``185.28 /
