@@ -103,7 +103,7 @@ Clocks and budgets
 it. In scan shift both run at 100 MHz. The budgets below are the time that
 the chip may use outside the block, counted from the mean clock arrival at
 the block's port registers. The block's clock insertion delay is in its
-Liberty model. Measured on revision A's routed layouts (run C7 in runs/), the
+Liberty model. Measured on revision A's routed layouts (run H7 in runs/), the
 mean clock arrival at the top's registers after the ``clk`` pin is 566 ps at
 SS, 434 ps at TT and 359 ps at FF, with a spread of 34 to 42 ps, and the
 slices' registers are clocked with them. The clock enters on the north edge

@@ -1,7 +1,7 @@
 Clock trees and hold padding
 ============================
 
-Runs C1 to C5 (slice) and C6 to C7 (top), on the RTL of ``1e60ef1`` and the
+Runs H1 to H5 (slice) and H6 to H7 (top), on the RTL of ``1e60ef1`` and the
 flow from commit ``c0cbc57`` on. Each stage was read before the next run was
 set up. Figures are the flow's own unless a line says sign-off or flat timing.
 
@@ -14,15 +14,15 @@ to the pin it serves and back to where its path starts showed that most of
 them were not on the input ports:
 
 =========================================  ======  ======
-Hold buffers of the slice                  C1      C5
+Hold buffers of the slice                  H1      H5
 =========================================  ======  ======
 ending at the SI of a scan flop            3,536   about 260
 starting at an input port                  973     466
 all                                        5,711   933
 =========================================  ======  ======
 
-C1 already had the input minimum of 20 ps; the commit before it had 6,091.
-In C5, 229 of the port buffers sit on ``tile_data`` and 95 on ``strm_data``.
+H1 already had the input minimum of 20 ps; the commit before it had 6,091.
+In H5, 229 of the port buffers sit on ``tile_data`` and 95 on ``strm_data``.
 
 Three causes stood behind them.
 
@@ -61,7 +61,7 @@ Fixes
   clock gate, or on one net within a 20 um tile.
 * The ECO on the routed slice's extracted wires takes off every hold buffer
   that all the ends it serves can spare at SS and at FF with 5 ps kept, then
-  mends any end that misses. In C5 this took 2,129 of 3,062 buffers off.
+  mends any end that misses. In H5 this took 2,129 of 3,062 buffers off.
 * At the top, the slices' clock pins move up the tree until the slices'
   registers, at their pin arrival plus the latency that the slice's flow
   measured behind the pin, are clocked with the top's own registers.
@@ -86,32 +86,32 @@ Run    Change                                       WNS     Hold   Hold    Util.
                                                     (ps)    (ps)   bufs.          mean (ps)
 =====  ===========================================  ======  =====  ======  =====  ============
 M1S    before (commit ``53434e7``)                  +2.3    +7.1   6,091   64.3%  437.5
-C1     input minimum 20 ps, tree options, root      +5.5    +10.1  5,711   64.0%
+H1     input minimum 20 ps, tree options, root      +5.5    +10.1  5,711   64.0%
        gate beside the pin
-C2     scan order by clock branch, port gates to    +7.1    +9.3   2,821   63.1%  384.4
+H2     scan order by clock branch, port gates to    +7.1    +9.3   2,821   63.1%  384.4
        the mean
-C3     hold margins 5 ps (tree) and 2 ps (global    -6.5    +9.0   3,266   63.5%
+H3     hold margins 5 ps (tree) and 2 ps (global    -6.5    +9.0   3,266   63.5%
        route): more misses after routing, dropped
-C4     margins back to 10 ps, port registers 20 ps  +12.2   +10.6  3,062   63.2%
+H4     margins back to 10 ps, port registers 20 ps  +12.2   +10.6  3,062   63.2%
        ahead of the mean
-C5     excess hold buffers taken off in the ECO     +18.5   +0.3   933     62.6%  373.5
+H5     excess hold buffers taken off in the ECO     +18.5   +0.3   933     62.6%  373.5
 =====  ===========================================  ======  =====  ======  =====  ============
 
-The top, on the C5 slice:
+The top, on the H5 slice:
 
 =====  ===========================================  ======  =====  ======  ============
 Run    Change                                       WNS     Hold   Hold    SS latency
                                                     (ps)    (ps)   bufs.   mean (ps)
 =====  ===========================================  ======  =====  ======  ============
 M1E    before (commit ``53434e7``)                  +1.2    +9.0   5,335   579.2
-C6     hand-built slice branch, stopped at the      -       -      -       -
+H6     hand-built slice branch, stopped at the      -       -      -       -
        tree (pins 300 ps after the port)
-C7     slice pins moved up the tree; extra output   +18.8   +1.5   1,634   566.3
+H7     slice pins moved up the tree; extra output   +18.8   +1.5   1,634   566.3
        hold taken out
 =====  ===========================================  ======  =====  ======  ============
 
-In C7 the tree stage put the slices' registers at 601.3 ps and the top's at
-598.4 ps (placement estimates, SS). ``make check-flat-timing`` on C5 and C7
+In H7 the tree stage put the slices' registers at 601.3 ps and the top's at
+598.4 ps (placement estimates, SS). ``make check-flat-timing`` on H5 and H7
 passes all four sessions, where FT1 had missed func SS by 7.3 ps:
 
 ::
@@ -121,7 +121,7 @@ passes all four sessions, where FT1 had missed func SS by 7.3 ps:
     PASS flat_timing shift SS: WNS 504.9 ps, TNS 0.0 ps, worst hold 21.2 ps
     PASS flat_timing shift FF: WNS 616.8 ps, TNS 0.0 ps, worst hold 0.3 ps
 
-Latency and skew of the registers' clock pins on the routed C5 slice and C7
+Latency and skew of the registers' clock pins on the routed H5 slice and H7
 top, one corner a session on their extracted wires (the top's registers only):
 
 =========  ======  ========  =====  ======  ======

@@ -286,7 +286,7 @@ this file give the paths, causes and fixes.
      -
      -
      - router_layers.rst
-   * - C1
+   * - H1
      - gemv_slice
      - final
      - +5.5
@@ -297,7 +297,7 @@ this file give the paths, causes and fixes.
      - 0
      - 64.0%
      - clock_and_hold.rst
-   * - C2
+   * - H2
      - gemv_slice
      - final
      - +7.1
@@ -308,7 +308,7 @@ this file give the paths, causes and fixes.
      - 0
      - 63.1%
      - clock_and_hold.rst
-   * - C3
+   * - H3
      - gemv_slice
      - final, dropped
      - -6.5
@@ -319,7 +319,7 @@ this file give the paths, causes and fixes.
      - 0
      - 63.5%
      - clock_and_hold.rst
-   * - C4
+   * - H4
      - gemv_slice
      - final
      - +12.2
@@ -330,7 +330,7 @@ this file give the paths, causes and fixes.
      - 0
      - 63.2%
      - clock_and_hold.rst
-   * - C5
+   * - H5
      - gemv_slice
      - final
      - +18.5
@@ -341,7 +341,7 @@ this file give the paths, causes and fixes.
      - 0
      - 62.6%
      - clock_and_hold.rst
-   * - C6
+   * - H6
      - gemv_engine
      - clock tree, stopped
      -
@@ -352,7 +352,7 @@ this file give the paths, causes and fixes.
      -
      -
      - clock_and_hold.rst
-   * - C7
+   * - H7
      - gemv_engine
      - final
      - +18.8

@@ -10,7 +10,7 @@ figure is the flow's own unless a line names another run.
 Outline
 -------
 
-The slice narrows by 8.832 um to 176.448 um. Revision A's final slice (C5)
+The slice narrows by 8.832 um to 176.448 um. Revision A's final slice (H5)
 is at 62.6%, so revision B's was expected at ``62.6 x 185.28 / 176.448 =
 65.7%`` against its limit of 66%; it ended at 65.8%.
 
