@@ -24,15 +24,15 @@ gemv_slice,bench_idle_end_ns,1146.31
 gemv_slice,bench_idle_start_ns,784.151
 gemv_slice,bench_stream_bits_per_weight,4
 gemv_slice,bench_weights_per_cycle,63.9
-gemv_slice,cell_area_um2,12662.4
+gemv_slice,cell_area_um2,12185.7
 gemv_slice,core_area_um2,27513.2
 gemv_slice,die_area_um2,27614.1
 gemv_slice,excepted_endpoints,19259
 gemv_slice,exceptions,4
-gemv_slice,hold_slack_ns,0.009095
+gemv_slice,hold_slack_ns,0.002375
 gemv_slice,period_ns,0.714
 gemv_slice,power_mw,74.0916
-gemv_slice,setup_slack_ns,0.002401
+gemv_slice,setup_slack_ns,0.021251
 gemv_slice,synth_cells,60339
 gemv_slice,timed_endpoints,61375
 gemv_slice,wire_length_um,561793
