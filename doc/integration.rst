@@ -194,24 +194,29 @@ is approved, and ``make check-pins`` compares their pins for drift.
 Status of the figures
 ---------------------
 
-Both levels of revision A have been placed, routed and streamed to GDS, and
-their views are built from those layouts. These layouts have not yet had a
-whole sign-off run. The figures above stand as follows.
+Both levels of both revisions have been placed, routed and streamed to GDS,
+and the views of both revisions are built from those layouts by ``make
+handoff``. The figures above stand as follows.
 
 =============================================  ===============================
 Figure                                         Status
 =============================================  ===============================
-outline and pins of revision A                 from the routed layouts
-outline of revision B                          from the flow's settings, not
-                                               laid out
+outline and pins of both revisions             from the routed layouts; the
+                                               pins of the two revisions
+                                               compared by ``make check-pins``
+                                               (runs/revision_b.rst)
 timing of SRAM paths                           estimate at every stage, since
                                                the SRAM views are typical only
 slice power and IR drop                        measured by sign-off on the
-                                               workload: 74.1 mW, 0.52%
-                                               (earlier layout)
+                                               workload: 73.7 mW, 0.59%
+                                               (revision A, run SO6)
 block power and top IR drop                    measured by sign-off on the
-                                               workload: 345.3 mW, 0.87%
-                                               against 1.0% (earlier layout)
+                                               workload (revision A, run SO7)
+clock insertion delay                          measured on revision A's
+                                               routed layouts (run H7)
 scan chain length                              from the stitched layouts
-pin comparison of the two revisions            not yet run
+revision B                                     laid out and checked by the
+                                               flow, flat timing and the pin
+                                               comparison; not through
+                                               sign-off
 =============================================  ===============================

@@ -135,11 +135,13 @@ top        TT      423.7     433.7  460.8   37.1
 top        FF      349.3     359.2  383.7   34.4
 =========  ======  ========  =====  ======  ======
 
-Not done
---------
+Afterwards
+----------
 
-The worst hold of the routed slice is +0.3 ps in the flow's own timing, and
-flat timing at FF reads the same +0.3 ps. Sign-off's own figure is in the
-README. The slice's mean latency of 373.5 ps at SS is above the floor of
-about 300 ps that the distance allows; the builder's levels of fan-out take
-the rest.
+The worst hold of H5 was +0.3 ps in the flow's own timing, and sign-off read
+the same end at -0.13 ps (a shift path from a QN to an SI, func FF). The
+second ECO round (commit ``3565a83``) pads each end that holds by less than
+1 ps with one buffer: on H5 that was this end alone, and the slice's worst
+hold became +5.1 ps with 934 hold buffers. The top's figures of H7 stayed.
+The slice's mean latency of 373.5 ps at SS is above the floor of about 300
+ps that the distance allows; the builder's levels of fan-out take the rest.

@@ -374,3 +374,47 @@ this file give the paths, causes and fixes.
      -
      -
      - clock_and_hold.rst
+   * - B1
+     - gemv_slice_revb
+     - final
+     - +9.7
+     - 0
+     - +4.2
+     - 962
+     - 0
+     - 0
+     - 65.8%
+     - revision_b.rst
+   * - B1
+     - gemv_engine_revb
+     - final
+     - +25.1
+     - 0
+     - +1.5
+     - 1,423
+     - 0
+     - 0
+     -
+     - revision_b.rst
+   * - SO6
+     - gemv_slice
+     - whole sign-off of H5 with the second ECO round
+     - +21.3
+     - 0
+     - +2.4
+     - 934
+     -
+     - 0 deck
+     - 62.6%
+     - signoff_3.rst
+   * - SO6R
+     - gemv_slice
+     - sign-off placement and slack, recorded
+     - +21.3
+     - 0
+     - +2.4
+     -
+     -
+     -
+     -
+     - signoff_3.rst
