@@ -141,9 +141,12 @@ $(BUILD)/$(1)/flow.sdc: $$(SDC_$$(DESIGN_$(1)))
 	grep -v '^[[:space:]]*set_case_analysis .*scan_en' $$< \
 	  | sed 's|\[file dirname \[info script\]\]|$(CURDIR)/$$(<D)|g' > $$@
 
-# Floorplan, macros, scan flops, taps, power grid and pins
+# Floorplan, macros, scan flops, taps, power grid and pins. An engine's floorplan
+# also reads its slice's abstract and timing view, so a new slice lays out the
+# engine again even where the netlist stays the same.
 $(BUILD)/$(1)/2_floorplan.stamp: $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/flow.sdc $(FLOW_LIB) \
-		$$(call SETTINGS_$$(REVISION_$(1)),$$(DESIGN_$(1))) flow/$$(DESIGN_$(1))/floorplan.tcl FORCE
+		$$(call SETTINGS_$$(REVISION_$(1)),$$(DESIGN_$(1))) flow/$$(DESIGN_$(1))/floorplan.tcl \
+		$$(BLOCK_LEFS_$(1):$(CURDIR)/%=%) $$(BLOCK_LIBS_$(1):$(CURDIR)/%=%) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.stamp
