@@ -105,6 +105,9 @@ set clock_cluster_span 60
 set clock_buffer_distance 100
 set clock_max_skew 30
 set slice_wire_cost 0.3
+# On the routed wires a slice's registers may lie this far from the top's mean
+# before the ECO moves its pin, half the delay of a level of the tree.
+set slice_balance_tolerance 12
 set timing_corners {SS FF}
 set hold_margin 10
 
