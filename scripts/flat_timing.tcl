@@ -116,6 +116,40 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     fail_run "no parasitic annotation report"
 }
 
+# CLOCK ARRIVAL BY LEVEL
+# Where the clocks are propagated: the arrival at the registers' clock pins, the
+# top's own and each slice's, so that the balance between the levels can be read.
+if {$propagated} {
+    set groups {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        set cell [get_cells -of_objects $pin]
+        if {![regexp {^(SDF|DFF|DLL)} [get_property $cell ref_name]]} {
+            continue
+        }
+        set clocks [get_property $pin clocks]
+        if {![llength $clocks] || [get_name [lindex $clocks 0]] ne "clk"} {
+            continue
+        }
+        set group top
+        regexp {^(u_slice[0-9]+)/} [get_full_name $pin] -> group
+        dict lappend groups $group [get_property $pin arrival_max_rise]
+    }
+    set channel [open $log_dir/latency_${mode}_$corner.txt w]
+    foreach group [lsort [dict keys $groups]] {
+        set arrivals [dict get $groups $group]
+        set total 0.0
+        foreach arrival $arrivals {
+            set total [expr {$total + $arrival}]
+        }
+        set line [format "flat_timing: clk %s %s %s registers %d earliest %.1f mean %.1f latest %.1f" $mode $corner \
+            $group [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [expr {$total / [llength $arrivals]}] \
+            [tcl::mathfunc::max {*}$arrivals]]
+        puts $line
+        puts $channel $line
+    }
+    close $channel
+}
+
 set setup [sta::worst_slack -max]
 set total [sta::total_negative_slack -max]
 set hold [sta::worst_slack -min]
