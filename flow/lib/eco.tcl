@@ -106,6 +106,15 @@ proc touched_nets {before} {
             }
         }
     }
+    # A repair whose steps were all taken back can still leave the nets it tried
+    # without their detailed wires (GRT-1347), so every net of two pins or more
+    # that has no wire is routed again as well.
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+            [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+            dict set touched [$net getName] 1
+        }
+    }
     set nets {}
     foreach name [dict keys $touched] {
         set net [$block findNet $name]
