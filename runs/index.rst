@@ -418,3 +418,69 @@ this file give the paths, causes and fixes.
      -
      -
      - signoff_3.rst
+   * - H8
+     - gemv_engine
+     - final, slice clocks moved in the ECO
+     - +34.3
+     - 0
+     - +2.0
+     - 1,784
+     - 0
+     - 0
+     -
+     - slice_clock_balance.rst
+   * - H8
+     - gemv_engine_revb
+     - final, slice clocks moved in the ECO
+     - +25.1
+     - 0
+     - +1.7
+     - 1,420
+     - 0
+     - 0
+     -
+     - slice_clock_balance.rst
+   * - FT3
+     - both revisions
+     - flat timing of H8
+     - +10.2
+     - 0
+     - +1.2
+     -
+     -
+     -
+     -
+     - slice_clock_balance.rst
+   * - T1
+     - gemv_slice
+     - final, taps 25 um apart (trial)
+     - +15.4
+     - 0
+     - +4.8
+     - 1,181
+     - 0
+     - 0
+     - 62.5%
+     - signoff_4.rst
+   * - T1
+     - gemv_slice_revb
+     - second ECO round, taps 25 um apart (trial)
+     - -4.9
+     - -18.3
+     - +3.9
+     -
+     - 0
+     - 0
+     -
+     - signoff_4.rst
+   * - SO8
+     - gemv_slice
+     - whole sign-off of H5, SIGNOFF PASS
+     - +21.3
+     - 0
+     - +2.4
+     - 934
+     -
+     - 0 deck
+     - 62.6%
+     - signoff_4.rst

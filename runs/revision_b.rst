@@ -82,10 +82,14 @@ ps after; the slice pins move to whole nets of the tree, which lie some 30 ps
 apart. A refinement that only allowed nets no later than wanted, and put
 buffers in front of a slice pin that came early, diverged on the placement
 estimates of the long clock wires to the far slices (one slice 86 ps early,
-another 257 ps late) and was dropped. The miss stays listed.
+another 257 ps late) and was dropped. The third attempt, run H8
+(runs/slice_clock_balance.rst), moves the slices' clock pins in the first ECO
+round on the routed wires; flat timing of revision B then passes in all four
+sessions (func FF hold +1.2 ps), and the pending rows are gone.
 
 Not run
 -------
 
-No sign-off run has been made on revision B's levels, and the idle-power
-check has not been run on them.
+No sign-off run had been made on revision B's levels at B1. The idle-power
+check on the H8 layouts of revision B gives 5.0% of full load; the sign-off
+runs are in runs/signoff_4.rst.
