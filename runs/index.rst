@@ -484,3 +484,25 @@ this file give the paths, causes and fixes.
      - 0 deck
      - 62.6%
      - signoff_4.rst
+   * - T2
+     - gemv_slice
+     - final, taps 25 um apart, port gates moved on routed wires (trial)
+     - +16.9
+     - 0
+     - -1.0
+     - 1,181
+     - 0
+     - 0
+     - 62.5%
+     - signoff_4.rst
+   * - T2
+     - gemv_slice_revb
+     - final, as T2 of gemv_slice (trial)
+     - -2.6
+     - -9.6
+     - +1.9
+     - 1,222
+     - 0
+     - 0
+     - 66.0%
+     - signoff_4.rst

@@ -82,6 +82,32 @@ whose steps were all taken back had stripped the wires of 121 nets
 every net left without wires; on the committed layouts there are none, and
 both levels of revision A rebuilt with it came out the same byte for byte.
 
-A deeper tree costs every port path and the top's balance, so the layouts
-stay at 20 um and the utilization row stays in signoff/pending with both
-attempts.
+T2: taps 25 um apart with the port gates moved again on routed wires (trial, not adopted)
+----------------------------------------------------------------------------------------
+
+The third attempt kept the taps 25 um apart and went after T1's miss: the
+tree stage moves each port clock gate up the tree on placement estimates, so
+a first ECO step measured each gate's registers on the extracted wires of
+5_route and moved any gate whose registers lay more than 10 ps from 20 ps
+ahead of the mean (the patch was tried in a work tree of its own and is not
+committed). In revision A it moved the four slot gates, whose registers had
+come 24 ps later than aimed; in revision B every slot gate was already within
+4 ps of its aim, and the miss stayed:
+
+::
+
+    A  6_final: WNS 16.9 ps, worst hold -1.0 ps (after the second round padded six ends), 1,181 hold buffers, 62.5%
+    B  6_final: WNS -2.6 ps, TNS -9.6 ps, worst hold 1.9 ps, 66.0% (limit 66%)
+    B  u_input.g_slot[0].u_slot_gate.u_icg/ENA from strm_valid: slack -2.6, skew -169.2 ps
+
+The cause is the structure, not the aim: a slot gate stands about 100 ps of
+tree ahead of its registers, which sit 20 ps ahead of the mean, so its clock
+pin comes some 170 ps before the reference of the port budgets, and its
+enable, taken straight from ``strm_valid`` with a 400 ps input budget and a
+48.5 ps setup time at SS, has about 75 ps for its logic and wire. With taps 20
+um apart the tree behind the gates is shallower and the path meets; with 25
+it does not.
+
+Three attempts have now missed the floorplan's 60.0% without costing timing
+elsewhere, so the layouts stay at 20 um and the utilization row stays in
+signoff/pending with its best figure (60.03%) and the three attempts.
