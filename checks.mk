@@ -143,6 +143,29 @@ check-flat-timing: $(CHECK_TOP_SPEF) $(CHECK_SLICE_SPEF)
 	done; \
 	echo "flat_timing: $$failed of $(words $(FLAT_SESSIONS)) sessions failed"; test $$failed = 0
 
+# CLOCK LATENCY
+# Each routed level's clock arrival at its own registers, one corner a session,
+# on its extracted wires, from the clock pin: the constraints are the flow's
+# without set_driving_cell, as for the timing views. A report for the
+# integration notes, not a pass or fail.
+LATENCY_CORNERS := SS TT FF
+
+.PHONY: report-latency
+report-latency: THREADS = $(CHECK_THREADS)
+report-latency:
+	@mkdir -p $(CHECKS)
+	@: > $(CHECKS)/latency.txt
+	@for level in $(CHECK_SLICE_LEVEL) $(CHECK_TOP_LEVEL); do \
+	  grep -v '^[[:space:]]*set_driving_cell' $(BUILD)/$$level/flow.sdc > $(CHECKS)/latency_$$level.sdc || exit 1; \
+	  for corner in $(LATENCY_CORNERS); do \
+	  LATENCY_LEVEL=$$level LATENCY_CORNER=$$corner LATENCY_DATABASE=$(BUILD)/$$level/6_final.odb \
+	  LATENCY_SPEF=$(BUILD)/$$level/6_final.spef LATENCY_SDC=$(CHECKS)/latency_$$level.sdc \
+	  LATENCY_BLOCK_LIBS="$$(case $$level in gemv_engine*) echo $(BUILD)/$(CHECK_SLICE_LEVEL)/abstract/gemv_slice_SS.lib;; esac)" \
+	  $(PNR_RUN) scripts/clock_latency.tcl > $(CHECKS)/latency_$${level}_$$corner.log 2>&1 \
+	    || { tail -5 $(CHECKS)/latency_$${level}_$$corner.log; exit 1; }; \
+	  grep '^clock_latency:' $(CHECKS)/latency_$${level}_$$corner.log | tee -a $(CHECKS)/latency.txt; \
+	done; done
+
 # IDLE POWER
 check-idle-power: THREADS = 1
 check-idle-power: $(CELL_MODELS)/cells.f $(CHECK_TOP_SPEF) $(CHECK_SLICE_SPEF)

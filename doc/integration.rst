@@ -103,11 +103,24 @@ Clocks and budgets
 it. In scan shift both run at 100 MHz. The budgets below are the time that
 the chip may use outside the block, counted from the mean clock arrival at
 the block's port registers. The block's clock insertion delay is in its
-Liberty model. Measured on revision A's routed layouts (run H7 in runs/), the
-mean clock arrival at the top's registers after the ``clk`` pin is 566 ps at
-SS, 434 ps at TT and 359 ps at FF, with a spread of 34 to 42 ps, and the
-slices' registers are clocked with them. The clock enters on the north edge
-in both revisions.
+Liberty model. Measured on the routed layouts of run H8 (runs/) by ``make
+report-latency``, one corner a session on their extracted wires and with no
+driving cell on the pin, the mean clock arrival at the top's registers after
+the ``clk`` pin is:
+
+========  ==========  ==========  ==========  ====================
+Revision  SS          TT          FF          spread by corner 
+========  ==========  ==========  ==========  ====================
+A         540 ps      415 ps      345 ps      18 to 30 ps
+B         521 ps      400 ps      332 ps      20 to 25 ps
+========  ==========  ==========  ==========  ====================
+
+The slices' registers are clocked with them: in the flat design their means
+lie 8 ps before to 11 ps after the top's at SS in revision A, and 13 to 18 ps
+after in revision B (``make check-flat-timing``, which writes each level's
+arrival; its constraints keep the driving cell on ``clk``, which adds about 16
+ps to every figure there). A slice's own registers lie 373.5 ps (A) and 376.1
+ps (B) after its ``clk`` pin at SS. The clock enters on the north edge in both revisions.
 
 =====================================  ===========================  ===================
 Ports                                  Clock                        Outside the block
