@@ -574,16 +574,18 @@ the slice's inputs other than scan have a minimum delay of 20 ps, and its
 outputs and scan inputs keep 0.
 
 At the top the clock enters on the north edge. The builder clocks the top's
-own registers. The slices get a branch of their own: a buffer under the pin,
-a repeater at most every 45 um down the column to the centre between the four
-slice clock pins, a split north and south, and a buffer beside each pin, so
-that the four slices are clocked alike. The slices' registers are then
-clocked at their pin arrival plus the mean latency that the slice's flow
-measures behind its clock pin at SS, and whichever side comes early is
-delayed by whole buffers until the two means agree within half a buffer's
-delay. The top's insertion delay thus follows from the slice's: about 120 ps
-to the slice pins and 375 ps inside at SS, so the target is about 500 ps at
-SS. Latency and skew of each level and corner are in the README.
+own registers and the four slices, each a sink with the insertion delay of its
+timing view. The slices' registers are clocked at their pin's arrival plus the
+mean latency that the slice's flow measures behind its clock pin at SS, so
+once the tree is built each slice's clock pin moves up the tree to the net
+whose arrival puts its registers with the top's own. The tree stage decides
+this on placement estimates, which put the top's registers later than their
+routed wires do, so the first ECO round on the routed top measures each slice
+again on extracted wires and moves any pin whose registers lie more than 12
+ps, half a level of the tree, from the top's mean. The top's insertion delay
+thus follows from the slice's: about 120 ps to the slice pins and 375 ps
+inside at SS, so the target is about 500 ps at SS. Latency and skew of each
+level and corner are in the integration notes (doc/integration.rst).
 
 Floorplan
 ---------
