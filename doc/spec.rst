@@ -754,6 +754,35 @@ idle power      15% of full-load cell power at most
 wake-up         4 cycles
 ==============  ==============================================================
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every exception in the constraints, with its reason and what shows it safe:
+
+=============================================  =================================================
+Exception                                      Reason and proof
+=============================================  =================================================
+``rst_n``, ``reg_rst_n``: max delay 714 ps,    asynchronous inputs, each into a two-flop
+no hold (engine, both modes)                   ``reset_sync`` before any other use; sign-off's
+                                               crossings check traces both to their
+                                               synchronizers
+``reg_clk`` to ``clk`` and back: max delay     between asynchronous clocks: request and
+714 ps, no hold (engine, both modes)           acknowledge cross through ``sync_2ff``, and the
+                                               fields they qualify hold still meanwhile
+                                               (crossings check, ``[[crossing]]`` entries)
+no setup to SI pins, lockup latches, slice     inside ``clk``, functional mode only: with
+``scan_in`` pins and ``scan_out`` ports        ``scan_en`` at 0 (case analysis) every scan flop
+(both levels, functional mode)                 takes D. The proof is the equivalence of each
+                                               level's final netlist with the RTL, which has no
+                                               scan path, under ``scan_en = 0``: sign-off's
+                                               equiv check and ``make equiv`` (eqcheck with the
+                                               constant ``scan_en: 0``) both pass at every level
+                                               of both revisions, so nothing at those pins
+                                               reaches a register or a functional output.
+                                               Setup on these paths is timed in the shift mode,
+                                               and hold stays checked in both modes
+=============================================  =================================================
+
 Throughput is measured over the job's MAC cycles (MAC_CYCLES), and the goal
 of 63.4 is 99% of 64, leaving 1% for switches between segments. The slice is
 tested where it stands, by the top's testbench, whose workload run also gives

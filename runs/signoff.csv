@@ -5,19 +5,19 @@ gemv_engine,bench_idle_end_ns,1146.31
 gemv_engine,bench_idle_start_ns,784.151
 gemv_engine,bench_stream_bits_per_weight,4
 gemv_engine,bench_weights_per_cycle,63.9
-gemv_engine,cell_area_um2,7731.37
+gemv_engine,cell_area_um2,7393.17
 gemv_engine,core_area_um2,150623
 gemv_engine,die_area_um2,150995
 gemv_engine,excepted_endpoints,13789
 gemv_engine,exceptions,16
-gemv_engine,hold_slack_ns,0.008771
+gemv_engine,hold_slack_ns,0.000703
 gemv_engine,max_delays_ns,0.714
 gemv_engine,period_ns,0.714
-gemv_engine,power_mw,345.317
-gemv_engine,setup_slack_ns,0.008802
-gemv_engine,synth_cells,25504
+gemv_engine,power_mw,344.962
+gemv_engine,setup_slack_ns,0.033394
+gemv_engine,synth_cells,25474
 gemv_engine,timed_endpoints,47873
-gemv_engine,wire_length_um,671124
+gemv_engine,wire_length_um,643101
 gemv_slice,bench_busy_end_ns,6661.98
 gemv_slice,bench_busy_start_ns,735.696
 gemv_slice,bench_idle_end_ns,1146.31
