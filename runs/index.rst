@@ -506,3 +506,14 @@ this file give the paths, causes and fixes.
      - 0
      - 66.0%
      - signoff_4.rst
+   * - SO9
+     - gemv_engine
+     - whole sign-off of H8, recorded; FAIL on two cleared pending rows
+     - +33.4
+     - 0
+     - +0.7
+     - 1,784
+     -
+     - 0 deck
+     -
+     - signoff_4.rst

@@ -44,6 +44,51 @@ lines, branches covered    99.8%, 99.1%
 DRC markers                0
 =========================  ==========
 
+SO9: top of revision A, recorded
+--------------------------------
+
+``signoff run signoff/gemv_engine.toml -j 4 --record`` on the H8 top (flow of
+commit ``918f92e``; the ECO change of ``7168212`` rebuilds it byte for byte),
+63 minutes, with the slice of SO8:
+
+::
+
+    PASS  slack        36 of 36 items passed, 492 s
+    PASS  lvs          7 of 7 items passed, 710 s
+    PASS  clocks       16 of 16 items passed, 942 s
+    PASS  ir           2 of 2 items passed, 1240 s
+    PASS  mutants      2 of 2 items passed, 2633 s
+    FAIL  drc          3 of 4 items passed, 3774 s
+            fail pending/rule/V0.M1.AUX.3: nothing fails under the pending row gemv_engine:drc:rule/V0.M1.AUX.3: remove the row
+            note: the deck ran on 310 of the die's 1550 windows; --seed draws others
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row gemv_engine:levels: remove the row
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL gemv_engine (not signed off): 27 passed; failed: drc, levels
+
+Both failures are the pending rows that this layout cleared: the deck found
+no V0.M1.AUX.3 marker on the top routed from M2, and the levels check read
+SO8's SIGNOFF PASS. The rows were removed (commit ``6924ecf``) and the top run
+again as SO10.
+
+=========================  ==========
+Figure (SO9)               Value
+=========================  ==========
+setup slack                +33.4 ps
+hold slack                 +0.7 ps
+cell area (top)            7,393 um2
+cells, all levels          266,403
+power on the workload      345.0 mW (326.1 mW in the slices and banks)
+static IR drop (top)       0.68%
+clock latency, skew        521 ps, 48 ps
+port skew                  18 ps
+clock slew                 28.4 ps
+mutants, control mutants   96.7%, 85%
+lines, branches covered    98.9%, 98.1%
+DRC markers                0 (310 of 1,550 windows)
+=========================  ==========
+
 T1: taps 25 um apart (trial, not adopted)
 -----------------------------------------
 
