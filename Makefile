@@ -260,7 +260,7 @@ clean:
 # one run at a time, slices before their engines, and the project's own checks
 # of both revisions. A level or check that fails does not stop the others; the
 # target fails at the end if any did, and build/signoff/summary.txt lists each.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 signoff_step = { $(2) > $(BUILD)/signoff/$(1).log 2>&1 && echo "PASS $(1)" || echo "FAIL $(1)"; } | tee -a $(SIGNOFF_SUMMARY)
 

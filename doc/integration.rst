@@ -222,11 +222,13 @@ timing of SRAM paths                           estimate at every stage, since
                                                the SRAM views are typical only
 slice power and IR drop                        measured by sign-off on the
                                                workload: 73.7 mW, 0.59%
-                                               (revision A, run SO6)
+                                               (revision A, run SO8)
 block power and top IR drop                    measured by sign-off on the
-                                               workload (revision A, run SO7)
-clock insertion delay                          measured on revision A's
-                                               routed layouts (run H7)
+                                               workload: 345.0 mW, 0.68%
+                                               (revision A, run SO9)
+clock insertion delay                          measured on the routed
+                                               layouts of both revisions
+                                               (run H8, make report-latency)
 scan chain length                              from the stitched layouts
 revision B                                     laid out and checked by the
                                                flow, flat timing and the pin
