@@ -517,3 +517,14 @@ this file give the paths, causes and fixes.
      - 0 deck
      -
      - signoff_4.rst
+   * - SO10
+     - gemv_engine
+     - whole sign-off of H8, SIGNOFF PASS
+     - +33.4
+     - 0
+     - +0.7
+     - 1,784
+     -
+     - 0 deck
+     -
+     - signoff_4.rst

@@ -89,6 +89,28 @@ lines, branches covered    98.9%, 98.1%
 DRC markers                0 (310 of 1,550 windows)
 =========================  ==========
 
+SO10: top of revision A, SIGNOFF PASS
+-------------------------------------
+
+``signoff run signoff/gemv_engine.toml -j 8`` on the same layout, after the
+two rows left the pending list, 32 minutes:
+
+::
+
+    PASS  slack        36 of 36 items passed, 229 s
+    PASS  clocks       16 of 16 items passed, 689 s
+    PASS  lvs          7 of 7 items passed, 697 s
+    PASS  ir           2 of 2 items passed, 768 s
+    PASS  mutants      2 of 2 items passed, 1392 s
+    PASS  drc          3 of 3 items passed, 1916 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS gemv_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+With SO8, both levels of revision A are signed off by the command on these
+layouts. The figures are SO9's, which the record check held this run to.
+
 T1: taps 25 um apart (trial, not adopted)
 -----------------------------------------
 
