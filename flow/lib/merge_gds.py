@@ -63,5 +63,9 @@ for index in top.called_cells():
 if missing:
     raise RuntimeError(f"cells without a layout: {', '.join(sorted(missing)[:10])}")
 
-layout.write(os.environ["MERGE_GDS"])
+# No time stamps in the library and cell records, so that the same layout gives
+# the same GDS file, byte for byte, whenever it is built.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(os.environ["MERGE_GDS"], options)
 print(f"{top_name}: {len(list(top.called_cells()))} cells under the top, written to {os.environ['MERGE_GDS']}")
