@@ -93,12 +93,11 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	@echo "$$$$(date -u '+%Y-%m-%d %H:%M') $(1) $$$$(cat $(BUILD)/$(1)/$(2).status)" >> $(BUILD)/flow_status.txt
 endef
 
-# The engine's tree is balanced against its slice's latency, and the second and third ECO
-# rounds run the first round's script.
+# The engine's tree is balanced against its slice's latency, and the second ECO
+# round runs the first round's script.
 STAGE_INPUTS_gemv_engine_4_cts = $(BLOCK_LATENCY_gemv_engine)
 STAGE_INPUTS_gemv_engine_revb_4_cts = $(BLOCK_LATENCY_gemv_engine_revb)
 $(foreach level,$(ALL_LEVELS),$(eval STAGE_INPUTS_$(level)_5_2_eco = flow/$(DESIGN_$(level))/eco.tcl))
-$(foreach level,$(ALL_LEVELS),$(eval STAGE_INPUTS_$(level)_5_3_eco = flow/$(DESIGN_$(level))/eco.tcl))
 
 # SYNTHESIS
 define synth_rules
@@ -154,15 +153,14 @@ $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.stamp
 	@mkdir -p $(BUILD)/$(1)/logs
 	$$($(1)_ENV) $$(call run_layout,flow/$$(DESIGN_$(1))/floorplan.tcl,$(BUILD)/$(1)/logs/2_floorplan.log)
 
-# Placement, scan chains, clock tree, routing, three ECO rounds on the routed
+# Placement, scan chains, clock tree, routing, two ECO rounds on the routed
 # database and the final layout each go on from the stage before.
 $(call layout_stage,$(1),3_place,2_floorplan,place.tcl)
 $(call layout_stage,$(1),4_cts,3_place,clock.tcl)
 $(call layout_stage,$(1),5_route,4_cts,route.tcl)
 $(call layout_stage,$(1),5_1_eco,5_route,eco.tcl)
 $(call layout_stage,$(1),5_2_eco,5_1_eco,eco2.tcl)
-$(call layout_stage,$(1),5_3_eco,5_2_eco,eco3.tcl)
-$(call layout_stage,$(1),6_final,5_3_eco,final.tcl)
+$(call layout_stage,$(1),6_final,5_2_eco,final.tcl)
 
 # GDS merged with the cells' and blocks' own layouts
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb flow/lib/merge_gds.py $$(BLOCK_GDS_$(1))

@@ -9,33 +9,15 @@ if {![info exists eco_from]} {
 # The routed engine is mended in place: the last setup and hold misses are repaired on
 # the extracted wires of 5_route, and cells at the router's markers are resized or
 # moved. Only the nets that these edits touch are routed again.
-# The port budgets count from the mean clock arrival, which the constraints take
-# from the timing loaded when they are read. Sign-off reads the parasitics first;
-# a round that is timed as sign-off times it does the same.
-# Such a round also times every corner that sign-off times, each with its own
-# reading of the parasitics.
-if {![info exists eco_signoff_order]} {
-    set eco_signoff_order 0
-}
-if {$eco_signoff_order} {
-    set timing_corners {SS TT FF}
-}
 load_kit $timing_corners
 load_stage $eco_from
-if {$eco_signoff_order} {
-    foreach corner $timing_corners {
-        read_spef -corner $corner $build_dir/$eco_from.spef
-    }
-}
 set ::clock_tree_built 1
 load_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_wire_estimates
 set_dont_use $kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-if {!$eco_signoff_order} {
-    read_spef $build_dir/$eco_from.spef
-}
+read_spef $build_dir/$eco_from.spef
 report_stage $eco_to.before
 
 set before [cell_snapshot]
@@ -162,14 +144,6 @@ save_stage $eco_to
 # the routing stage.
 extract_parasitics -ext_model_file $kit_rc_rules
 write_spef $build_dir/$eco_to.spef
-if {$eco_signoff_order} {
-    foreach corner $timing_corners {
-        read_spef -corner $corner $build_dir/$eco_to.spef
-    }
-    load_constraints $::env(SDC_FILE)
-    set_propagated_clock [all_clocks]
-} else {
-    read_spef $build_dir/$eco_to.spef
-}
+read_spef $build_dir/$eco_to.spef
 report_stage $eco_to
 post_status $eco_to [route_overflow 5_route] $drc

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/gemv_slice/setup.tcl
 
 load_kit $timing_corners
-load_stage 5_3_eco
+load_stage 5_2_eco
 set ::clock_tree_built 1
 load_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -377,8 +377,6 @@ proc pad_hold_ends {floor setup_reserve} {
     set block [ord::get_db_block]
     set cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
     set padded 0
-    # A later round's buffers take the next free names.
-    set index 0
     foreach {- name} [regexp -all -inline -line {^(\S+/\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+(?:\s+\((?:MET|VIOLATED)\))?\s*$} $text] {
         lassign [path_delays [report_text report_checks -path_delay max -to $name -digits 2]] setup
         if {$setup ne "" && $setup < $setup_reserve} {
@@ -395,14 +393,11 @@ proc pad_hold_ends {floor setup_reserve} {
         }
         set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
         set net [$iterm getNet]
-        while {[$block findInst hold_floor_$index] ne "NULL" || [$block findNet hold_floor_net_$index] ne "NULL"} {
-            incr index
-        }
-        set buffer [odb::dbInst_create $block $cell hold_floor_$index]
+        set buffer [odb::dbInst_create $block $cell hold_floor_$padded]
         lassign [$inst getLocation] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block hold_floor_net_$index]
+        set output [odb::dbNet_create $block hold_floor_net_$padded]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output
         $iterm disconnect
