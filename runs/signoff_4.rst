@@ -111,6 +111,59 @@ two rows left the pending list, 32 minutes:
 With SO8, both levels of revision A are signed off by the command on these
 layouts. The figures are SO9's, which the record check held this run to.
 
+SO11: slice of revision B, stopped
+----------------------------------
+
+``signoff run signoff/gemv_slice_revb.toml -j 8 --record`` on the B1 slice
+failed its slack check, and the run was stopped after it:
+
+::
+
+    FAIL  slack        30 of 36 items passed, 348 s
+            fail hold/func/SS: -0.00062 ns (at least 0), job_code_symbol[40] to u_ctrl.code_symbol[40]$_DFFE_PP_/D; 1 of 40227 endpoints miss
+            fail hold/func/TT: -0.001077 ns (at least 0), job_code_symbol[40] to u_ctrl.code_symbol[40]$_DFFE_PP_/D; 1 of 40227 endpoints miss
+            fail hold/func/FF: -0.000376 ns (at least 0), strm_data[124] to u_input.g_slot[0].word[124]$_DFF_P_/D; 5 of 40227 endpoints miss
+
+The flow had read this slice's worst hold as +4.2 ps. Two causes:
+
+* The port budgets count from the mean clock arrival, which the constraints
+  take from the timing loaded when they are read. The ECO rounds read them
+  before the extracted wires. On the B1 slice the same end reads, with one
+  corner loaded:
+
+  ::
+
+      SS, parasitics after the constraints:   u_ctrl.code_symbol[40]$_DFFE_PP_/D   0.76 (MET)
+      SS, parasitics before the constraints:  u_ctrl.code_symbol[40]$_DFFE_PP_/D  -0.73 (VIOLATED)
+
+* The flow times SS and FF only, and this end holds worst at TT.
+
+Three attempts at these ends, each on the same slice:
+
+1. Run B1's flow, whose second ECO round pads every end under 1 ps in its own
+   timing: that timing reads +4.2 ps, and sign-off the misses above.
+2. A third ECO round, 5_3_eco (commit ``db219c3``), timed as sign-off times
+   it: the second round's wires read first, once for each of SS, TT and FF,
+   then the constraints. Sign-off extracts the wires itself, and on revision
+   A its worst hold still came under this round's reading (slice 2.4 against
+   5.1 ps, top 0.7 against 2.0 ps), so the round gave one buffer to each end
+   under 3 ps. It found the slice at -1.9 ps, padded 12 ends, and ended at
+   -2.6 ps after routing: in the slice's full rows one buffer was legalized 31
+   um from its register (DPL-9537).
+3. The same round with the hold repair up to 3 ps, which places and sizes its
+   buffers along each net: it inserted 1,297 hold buffers in the slice (962
+   before) and 856 in revision A's top (1,784 before), and the router still
+   had 93 violations in the slice after 13 minutes, when the run was stopped.
+
+Both forms of the third round cost far more than the misses they mend, so it
+was backed out (commit ``524bc31``): the flow keeps two rounds, which rebuild
+revision A's signed-off DEF and netlists byte for byte, and revision B's
+slice keeps its misses, listed in signoff/pending with these attempts. What
+would serve is a repair that mends only these few input ends, each with a
+buffer placed beside the port register's D pin, or an input minimum delay for
+``strm_data`` and the job fields derived anew from the top's registers in
+revision B; neither was tried.
+
 T1: taps 25 um apart (trial, not adopted)
 -----------------------------------------
 
