@@ -528,3 +528,36 @@ this file give the paths, causes and fixes.
      - 0 deck
      -
      - signoff_4.rst
+   * - SO11
+     - gemv_slice_revb
+     - whole sign-off of H8's slice, stopped after slack (6 hold items)
+     - +9.7
+     - 0
+     - -1.1
+     - 962
+     -
+     -
+     - 65.8%
+     - signoff_4.rst
+   * - SO13
+     - gemv_slice
+     - whole sign-off, GDS without time stamps, SIGNOFF PASS
+     - +21.3
+     - 0
+     - +2.4
+     - 934
+     -
+     - 0 deck
+     - 62.6%
+     - signoff_4.rst
+   * - SO14
+     - gemv_engine
+     - whole sign-off, GDS without time stamps, SIGNOFF PASS
+     - +33.4
+     - 0
+     - +0.7
+     - 1,784
+     -
+     - 0 deck
+     -
+     - signoff_4.rst

@@ -111,6 +111,38 @@ two rows left the pending list, 32 minutes:
 With SO8, both levels of revision A are signed off by the command on these
 layouts. The figures are SO9's, which the record check held this run to.
 
+SO13 and SO14: revision A on the flow at HEAD
+---------------------------------------------
+
+Commit ``1a8a53d`` streams the GDS without time stamps, so the rebuilt slice
+and top differ from the files of SO8 and SO10 in their GDS bytes while their
+DEF and netlists are the same (checksums ``a74df8fc`` for the slice's DEF and
+``67ce4289`` for the top's, as in SO8 and SO10). Both levels were signed off
+again on these files. SO13, ``signoff run signoff/gemv_slice.toml -j 8``, 26
+minutes:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1393 s
+    PASS  mutants      2 of 2 items passed, 1573 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS gemv_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+SO14, ``signoff run signoff/gemv_engine.toml -j 8`` on the top at HEAD with
+the slice of SO13, 40 minutes beside revision B's rebuild:
+
+::
+
+    PASS  slack        36 of 36 items passed, 716 s
+    PASS  mutants      2 of 2 items passed, 1623 s
+    PASS  drc          3 of 3 items passed, 2400 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS gemv_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both levels of revision A are signed off by the command on the files that the
+flow at HEAD builds.
+
 SO11: slice of revision B, stopped
 ----------------------------------
 
