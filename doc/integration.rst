@@ -209,7 +209,9 @@ Status of the figures
 
 Both levels of both revisions have been placed, routed and streamed to GDS,
 and the views of both revisions are built from those layouts by ``make
-handoff``. The figures above stand as follows.
+handoff``. Revision A is signed off by the project's sign-off command at both
+levels (runs SO13 and SO14); revision B is not (see below). The figures
+above stand as follows.
 
 =============================================  ===============================
 Figure                                         Status
@@ -231,7 +233,11 @@ clock insertion delay                          measured on the routed
                                                (run H8, make report-latency)
 scan chain length                              from the stitched layouts
 revision B                                     laid out and checked by the
-                                               flow, flat timing and the pin
-                                               comparison; not through
-                                               sign-off
+                                               flow, flat timing, the pin
+                                               comparison and the project's
+                                               checks; its slice misses
+                                               sign-off's hold by up to 1.1
+                                               ps at six input ends (SO11,
+                                               listed), so it is not signed
+                                               off
 =============================================  ===============================
