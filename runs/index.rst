@@ -561,3 +561,14 @@ this file give the paths, causes and fixes.
      - 0 deck
      -
      - signoff_4.rst
+   * - SO15
+     - gemv_slice_revb
+     - whole sign-off, recorded, SIGNOFF OPEN (6 listed hold items)
+     - +19.7
+     - 0
+     - -1.1
+     - 962
+     -
+     - 0 deck
+     - 65.8%
+     - signoff_4.rst

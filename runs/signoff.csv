@@ -36,3 +36,21 @@ gemv_slice,setup_slack_ns,0.021251
 gemv_slice,synth_cells,60339
 gemv_slice,timed_endpoints,61375
 gemv_slice,wire_length_um,561793
+gemv_slice_revb,bench_busy_end_ns,6661.98
+gemv_slice_revb,bench_busy_start_ns,735.696
+gemv_slice_revb,bench_idle_end_ns,1146.31
+gemv_slice_revb,bench_idle_start_ns,784.151
+gemv_slice_revb,bench_stream_bits_per_weight,4
+gemv_slice_revb,bench_weights_per_cycle,63.9
+gemv_slice_revb,cell_area_um2,12192.8
+gemv_slice_revb,core_area_um2,26198.1
+gemv_slice_revb,die_area_um2,26297.8
+gemv_slice_revb,excepted_endpoints,19259
+gemv_slice_revb,exceptions,4
+gemv_slice_revb,hold_slack_ns,-0.001077
+gemv_slice_revb,period_ns,0.714
+gemv_slice_revb,power_mw,74.3607
+gemv_slice_revb,setup_slack_ns,0.019677
+gemv_slice_revb,synth_cells,60339
+gemv_slice_revb,timed_endpoints,61375
+gemv_slice_revb,wire_length_um,575481

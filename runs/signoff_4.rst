@@ -196,6 +196,39 @@ buffer placed beside the port register's D pin, or an input minimum delay for
 ``strm_data`` and the job fields derived anew from the top's registers in
 revision B; neither was tried.
 
+SO15: slice of revision B, SIGNOFF OPEN, recorded
+-------------------------------------------------
+
+``signoff run signoff/gemv_slice_revb.toml -j 8 --record`` on the slice of
+B1 and H8, rebuilt by the flow at HEAD, with the six hold items listed, 27
+minutes:
+
+::
+
+    OPEN  slack        30 of 36 items passed, 338 s
+            fail hold/func/TT: -0.001077 ns (at least 0), job_code_symbol[40] to u_ctrl.code_symbol[40]$_DFFE_PP_/D; 1 of 40227 endpoints miss [open: ...]
+    PASS  clocks       10 of 10 items passed, 1490 s
+    PASS  drc          3 of 3 items passed, 1007 s
+    PASS  ir           2 of 2 items passed, 1166 s
+    PASS  mutants      2 of 2 items passed, 1178 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN gemv_slice_revb (not signed off): 26 passed; open: slack
+
+=========================  ==========
+Figure (SO15)              Value
+=========================  ==========
+setup slack                +19.7 ps
+hold slack                 -1.1 ps (listed)
+cell area                  12,193 um2
+utilization                65.8%
+power on the workload      74.4 mW
+static IR drop             0.38%
+clock latency, skew        365 ps, 54 ps
+port skew                  32 ps
+mutants                    93.3%
+DRC markers                0
+=========================  ==========
+
 T1: taps 25 um apart (trial, not adopted)
 -----------------------------------------
 
