@@ -572,3 +572,14 @@ this file give the paths, causes and fixes.
      - 0 deck
      - 65.8%
      - signoff_4.rst
+   * - SO16
+     - gemv_engine_revb
+     - whole sign-off, recorded, SIGNOFF FAIL (2 hold ends at FF)
+     - +34.1
+     - 0
+     - -1.7
+     - 1,420
+     -
+     - 0 deck
+     -
+     - signoff_4.rst
