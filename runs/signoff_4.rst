@@ -318,3 +318,12 @@ it does not.
 Three attempts have now missed the floorplan's 60.0% without costing timing
 elsewhere, so the layouts stay at 20 um and the utilization row stays in
 signoff/pending with its best figure (60.03%) and the three attempts.
+
+CI trial
+--------
+
+``.ci/run`` on a clean clone of commit ``e495cff`` with an empty HOME and 8
+threads, beside the sign-off run SO16: 58 passed, 0 failed, in 22 minutes.
+The later commits change only the records, the README and signoff/pending.
+An earlier trial on ``6d642b1`` gave 55 passed, 0 failed, in 19 minutes.
+
