@@ -248,7 +248,7 @@ H8, 30 minutes:
 Every other check passed: setup +34.1 ps, power 344.5 mW, top IR drop
 0.83%, no DRC marker. The two hold misses at FF come from the same cause as
 the slice's (the flow read this top's worst hold as +1.7 ps), at two ends of
-the weight input. They were found at the end of the session, are listed in
+the weight input. They were found in this run, are listed in
 signoff/pending with their figure, and have had no attempt of their own.
 
 T1: taps 25 um apart (trial, not adopted)
