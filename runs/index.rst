@@ -583,3 +583,69 @@ this file give the paths, causes and fixes.
      - 0 deck
      -
      - signoff_4.rst
+   * - E3P
+     - gemv_slice_revb
+     - third ECO round, one buffer at each end under 3 ps (backed out)
+     - +10.2
+     - 0
+     - -2.6
+     - 978
+     - 0
+     - 0
+     - 65.8%
+     - signoff_4.rst
+   * - E3P
+     - gemv_engine
+     - third ECO round as E3P of the slice (backed out)
+     - +34.2
+     - 0
+     - +5.2
+     - 1,785
+     - 0
+     - 0
+     -
+     - signoff_4.rst
+   * - E3R
+     - gemv_slice_revb
+     - third ECO round, hold repair to 3 ps, stopped in detailed routing (93 violations)
+     -
+     -
+     -
+     - 2,259
+     -
+     - 93
+     -
+     - signoff_4.rst
+   * - E3R
+     - gemv_engine
+     - third ECO round, hold repair to 3 ps (backed out)
+     - +31.1
+     - 0
+     - +8.8
+     - 2,640
+     - 0
+     - 0
+     -
+     - signoff_4.rst
+   * - CI1
+     - all
+     - CI on a clean clone of 6d642b1: 55 passed, 0 failed, 19 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_4.rst
+   * - CI2
+     - all
+     - CI on a clean clone of e495cff: 58 passed, 0 failed, 22 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_4.rst

@@ -174,7 +174,7 @@ Three attempts at these ends, each on the same slice:
 
 1. Run B1's flow, whose second ECO round pads every end under 1 ps in its own
    timing: that timing reads +4.2 ps, and sign-off the misses above.
-2. A third ECO round, 5_3_eco (commit ``db219c3``), timed as sign-off times
+2. Run E3P: a third ECO round, 5_3_eco (commit ``db219c3``), timed as sign-off times
    it: the second round's wires read first, once for each of SS, TT and FF,
    then the constraints. Sign-off extracts the wires itself, and on revision
    A its worst hold still came under this round's reading (slice 2.4 against
@@ -182,7 +182,7 @@ Three attempts at these ends, each on the same slice:
    under 3 ps. It found the slice at -1.9 ps, padded 12 ends, and ended at
    -2.6 ps after routing: in the slice's full rows one buffer was legalized 31
    um from its register (DPL-9537).
-3. The same round with the hold repair up to 3 ps, which places and sizes its
+3. Run E3R: the same round with the hold repair up to 3 ps, which places and sizes its
    buffers along each net: it inserted 1,297 hold buffers in the slice (962
    before) and 856 in revision A's top (1,784 before), and the router still
    had 93 violations in the slice after 13 minutes, when the run was stopped.
