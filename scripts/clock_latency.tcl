@@ -36,25 +36,11 @@ if {[catch {read_sdc $::env(LATENCY_SDC)} message]} {
 }
 set_propagated_clock [all_clocks]
 
-set arrivals {}
-foreach pin [get_pins -hierarchical */CLK] {
-    if {![regexp {^(SDF|DFF|DLL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-        continue
-    }
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] && [get_name [lindex $clocks 0]] eq "clk"} {
-        lappend arrivals [get_property $pin arrival_max_rise]
-    }
+# The flow's own reading of the registers' clock pins, as at the tree stage
+source $root/flow/lib/clock.tcl
+if {[catch {register_latency clk} latency]} {
+    fail_run "$latency in $::env(LATENCY_DATABASE)"
 }
-if {![llength $arrivals]} {
-    fail_run "no registers on clk in $::env(LATENCY_DATABASE)"
-}
-set total 0.0
-foreach arrival $arrivals {
-    set total [expr {$total + $arrival}]
-}
-set earliest [tcl::mathfunc::min {*}$arrivals]
-set latest [tcl::mathfunc::max {*}$arrivals]
+lassign $latency count earliest mean latest
 puts [format "clock_latency: %s %s registers %d earliest %.1f mean %.1f latest %.1f skew %.1f" \
-    $::env(LATENCY_LEVEL) $corner [llength $arrivals] $earliest [expr {$total / [llength $arrivals]}] \
-    $latest [expr {$latest - $earliest}]]
+    $::env(LATENCY_LEVEL) $corner $count $earliest $mean $latest [expr {$latest - $earliest}]]
