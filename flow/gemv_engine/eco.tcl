@@ -149,8 +149,6 @@ save_stage $eco_to
 
 # The stage is reported on its own extracted wires, written after the database as in
 # the routing stage.
-extract_parasitics -ext_model_file $kit_rc_rules
-write_spef $build_dir/$eco_to.spef
-read_spef $build_dir/$eco_to.spef
+extract_wires $build_dir/$eco_to.def $build_dir/$eco_to.spef
 report_stage $eco_to
 post_status $eco_to [route_overflow 5_route] $drc

@@ -31,9 +31,7 @@ write_verilog -remove_cells $kit_physical_cells $build_dir/6_final.logic.v
 # budgets counted from the register nearest the mean clock arrival on these
 # wires, so the constraints come after the parasitics, and the parasitics again
 # after the loads that the constraints set.
-extract_parasitics -ext_model_file $kit_rc_rules
-write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+extract_wires $build_dir/6_final.def $build_dir/6_final.spef
 set ::clock_tree_built 1
 load_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -46,5 +46,4 @@ post_status 5_route [route_overflow 5_route] $drc
 
 # The ECO stage times the routed engine on these wires. Extraction comes after the
 # database is saved, since it drops the router's patches.
-extract_parasitics -ext_model_file $kit_rc_rules
-write_spef $build_dir/5_route.spef
+extract_wires $build_dir/5_route.def $build_dir/5_route.spef

@@ -99,6 +99,32 @@ proc set_wire_estimates {} {
     set_wire_rc -clock -layer M5
 }
 
+# EXTRACTION
+# A routed stage's wires are extracted in OpenROAD from the stage's DEF, with the
+# kit's rules and its layer and via resistances (extract.tcl), as sign-off's
+# timing extracts them. The place-and-route tool's own extractor read signal
+# wires up to a third heavier and vias lighter, which put its hold figures 2 to
+# 5 ps above sign-off's on the same layout. The parasitics are then read here.
+proc extract_wires {def spef} {
+    global kit_tech_lef kit_rc_rules kit_rc_script
+    set lefs [list $kit_tech_lef {*}[kit_cell_lefs {L R SL}]]
+    foreach macro $::env(MACROS) {
+        lappend lefs [kit_macro_lef $macro]
+    }
+    lappend lefs {*}$::env(BLOCK_LEFS)
+    set ::env(EXTRACT_LEFS) $lefs
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef.part
+    set ::env(EXTRACT_RULES) $kit_rc_rules
+    set ::env(EXTRACT_RC) $kit_rc_script
+    # one Liberty file, read there only for the units of the kit's resistances
+    set ::env(EXTRACT_LIBERTY) [lindex [kit_liberty TT R {}] 0]
+    exec openroad -no_splash -no_init -threads 1 -exit $::env(FLOW_DIR)/lib/extract.tcl \
+        > [file rootname $spef].extract.log 2>@1
+    file rename -force $spef.part $spef
+    read_spef $spef
+}
+
 # REPORTS
 proc report_stage {stage} {
     global report_dir
