@@ -99,6 +99,49 @@ proc set_wire_estimates {} {
     set_wire_rc -clock -layer M5
 }
 
+# PORT BUFFERS
+# Setup repair may take out the buffer that buffer_ports put behind an input and
+# leave the port driving logic (seen at w_tvalid of the top, from placement on;
+# later repairs put some back). The ECO rounds give every input but the clocks
+# that drives anything but one buffer or inverter a buffer beside its pin again.
+# Where none is missing, nothing changes.
+proc restore_port_buffers {} {
+    set block [ord::get_db_block]
+    set cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set restored 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set loads [$net getITerms]
+        if {![llength $loads]} {
+            continue
+        }
+        if {[llength $loads] == 1 && [regexp {^(BUF|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] -location [list $x $y] \
+            -buffer_name port_buffer -net_name port_buffer_net
+        puts "ports: [$bterm getName] drove [llength $loads] pins with no buffer; one is put back"
+        incr restored
+    }
+    return $restored
+}
+
 # EXTRACTION
 # A routed stage's wires are extracted in OpenROAD from the stage's DEF, with the
 # kit's rules and its layer and via resistances (extract.tcl), as sign-off's
