@@ -104,10 +104,11 @@ proc set_wire_estimates {} {
 # leave the port driving logic (seen at w_tvalid of the top, from placement on;
 # later repairs put some back). The ECO rounds give every input but the clocks
 # that drives anything but one buffer or inverter a buffer beside its pin again.
-# Where none is missing, nothing changes.
+# Where none is missing, nothing changes. The buffer is a BUFx4f, since a BUFx2
+# put back on w_tvalid took 54 ps at SS into its two gates, and flat timing then
+# missed setup at a clock gate by 8 ps.
 proc restore_port_buffers {} {
     set block [ord::get_db_block]
-    set cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
     set clock_ports {}
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
@@ -134,7 +135,7 @@ proc restore_port_buffers {} {
         set dbu [$block getDbUnitsPerMicron]
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] -location [list $x $y] \
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [get_nets [$net getName]] -location [list $x $y] \
             -buffer_name port_buffer -net_name port_buffer_net
         puts "ports: [$bterm getName] drove [llength $loads] pins with no buffer; one is put back"
         incr restored
