@@ -209,8 +209,12 @@ Status of the figures
 
 Both levels of both revisions have been placed, routed and streamed to GDS,
 and the views of both revisions are built from those layouts by ``make
-handoff``. Revision A is signed off by the project's sign-off command at both
-levels (runs SO13 and SO14); revision B is not (see below). The figures
+handoff``. On the layouts of the flow before commit ``2174913``, revision A
+was signed off by the project's sign-off command at both levels (runs SO13
+and SO14) and revision B was not. The present flow extracts its wires as
+sign-off does and times every corner; on its layouts sign-off's timing
+passes at all four levels (runs X2 and X4, runs/signoff_5.rst), and their
+whole sign-off is the ``make signoff`` run MS1 recorded there. The figures
 above stand as follows.
 
 =============================================  ===============================
@@ -235,9 +239,7 @@ scan chain length                              from the stitched layouts
 revision B                                     laid out and checked by the
                                                flow, flat timing, the pin
                                                comparison and the project's
-                                               checks; its slice misses
-                                               sign-off's hold by up to 1.1
-                                               ps at six input ends (SO11,
-                                               listed), so it is not signed
-                                               off
+                                               checks; sign-off's timing
+                                               passes at both levels (X2),
+                                               whole sign-off in MS1
 =============================================  ===============================

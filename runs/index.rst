@@ -649,3 +649,113 @@ this file give the paths, causes and fixes.
      -
      -
      - signoff_4.rst
+   * - X1
+     - gemv_slice
+     - ECO timed as sign-off (2174913); sign-off timing
+     - +23.4
+     - 0
+     - +4.0
+     - 913
+     - 0
+     - 0
+     - 62.6%
+     - signoff_5.rst
+   * - X1
+     - gemv_slice_revb
+     - ECO timed as sign-off (2174913); sign-off timing
+     - +17.7
+     - 0
+     - +1.4
+     - 1,035
+     - 0
+     - 0
+     - 65.8%
+     - signoff_5.rst
+   * - X1
+     - gemv_engine
+     - ECO timed as sign-off (2174913); sign-off timing, hold -2.5 at FF
+     - +27.8
+     - 0
+     - -2.5
+     - 2,257
+     - 0
+     - 0
+     -
+     - signoff_5.rst
+   * - X1
+     - gemv_engine_revb
+     - ECO timed as sign-off (2174913); sign-off timing
+     - +15.1
+     - 0
+     - +0.5
+     - 1,855
+     - 0
+     - 0
+     -
+     - signoff_5.rst
+   * - X2
+     - gemv_slice
+     - stages extracted in OpenROAD (22f45a2); sign-off timing
+     - +24.5
+     - 0
+     - +5.0
+     - 955
+     - 0
+     - 0
+     - 62.6%
+     - signoff_5.rst
+   * - X2
+     - gemv_slice_revb
+     - stages extracted in OpenROAD (22f45a2); sign-off timing
+     - +16.8
+     - 0
+     - +3.7
+     - 1,115
+     - 0
+     - 0
+     - 65.8%
+     - signoff_5.rst
+   * - X2
+     - gemv_engine
+     - stages extracted in OpenROAD (22f45a2); sign-off timing, port buffer missing on w_tvalid
+     - +35.3
+     - 0
+     - +4.8
+     - 2,242
+     - 0
+     - 0
+     -
+     - signoff_5.rst
+   * - X2
+     - gemv_engine_revb
+     - stages extracted in OpenROAD (22f45a2); sign-off timing
+     - +35.5
+     - 0
+     - +2.6
+     - 1,966
+     - 0
+     - 0
+     -
+     - signoff_5.rst
+   * - X3
+     - gemv_engine
+     - BUFx2 put back on w_tvalid (e9341da); sign-off timing; flat SS -8.0
+     - +3.9
+     - 0
+     - +4.7
+     - 2,242
+     - 0
+     - 0
+     -
+     - signoff_5.rst
+   * - X4
+     - gemv_engine
+     - BUFx4f put back on w_tvalid (07c2cea); sign-off timing, recorded; flat SS +8.6
+     - +30.7
+     - 0
+     - +4.7
+     - 2,242
+     - 0
+     - 0
+     -
+     - signoff_5.rst

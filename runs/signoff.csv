@@ -10,11 +10,11 @@ gemv_engine,core_area_um2,150623
 gemv_engine,die_area_um2,150995
 gemv_engine,excepted_endpoints,13789
 gemv_engine,exceptions,16
-gemv_engine,hold_slack_ns,0.000703
+gemv_engine,hold_slack_ns,0.004711
 gemv_engine,max_delays_ns,0.714
 gemv_engine,period_ns,0.714
 gemv_engine,power_mw,344.962
-gemv_engine,setup_slack_ns,0.033394
+gemv_engine,setup_slack_ns,0.03074
 gemv_engine,synth_cells,25474
 gemv_engine,timed_endpoints,47873
 gemv_engine,wire_length_um,643101
