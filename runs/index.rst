@@ -759,3 +759,14 @@ this file give the paths, causes and fixes.
      - 0
      -
      - signoff_5.rst
+   * - CI3
+     - all
+     - CI on a clean clone of 9f4f00d: 58 passed, 0 failed, 23 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_5.rst

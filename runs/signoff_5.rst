@@ -125,6 +125,14 @@ None of these layouts had a whole sign-off run before MS1: power, IR, DRC,
 LVS, the bench and the other checks were last run on the earlier layouts
 (SO13 to SO16, runs/signoff_4.rst).
 
+CI3: CI on the flow of the release
+----------------------------------
+
+``.ci/run`` on a clean clone of commit ``9f4f00d`` (the flow of X4 and the
+pending list without revision B's rows), with an empty HOME and 8 threads,
+beside the trial builds: 58 passed, 0 failed, in 23 minutes. Later commits
+change documents and records only.
+
 MS1: make signoff on a clean checkout of release 1.0
 ----------------------------------------------------
 
