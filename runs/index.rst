@@ -770,3 +770,14 @@ this file give the paths, causes and fixes.
      -
      -
      - signoff_5.rst
+   * - MS1
+     - all
+     - make signoff on a clean checkout of v1.0 (7436f3d): slices PASS, tops FAIL on IR (1.10%), 117 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_5.rst

@@ -136,5 +136,82 @@ change documents and records only.
 MS1: make signoff on a clean checkout of release 1.0
 ----------------------------------------------------
 
-Started on a clean checkout of the release commit; its outcome is added here
-when the run ends.
+``make signoff SIGNOFF_JOBS=12`` on a clean clone of the release commit
+``7436f3d`` (tag ``v1.0``) with an empty build folder, one sign-off run at a
+time. The layouts it built equal those of X2 and X4 byte for byte (DEF
+checksums ``66f88ac3`` for slice A and ``4779fe18`` for top A, checked).
+Summary (build/signoff/summary.txt)::
+
+    PASS build_revision_a
+    PASS build_revision_b
+    PASS views_revision_a
+    PASS views_revision_b
+    PASS signoff_gemv_slice
+    gemv_slice: SIGNOFF PASS gemv_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL signoff_gemv_engine
+    gemv_engine: SIGNOFF FAIL gemv_engine (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+    PASS signoff_gemv_slice_revb
+    gemv_slice_revb: SIGNOFF PASS gemv_slice_revb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    FAIL signoff_gemv_engine_revb
+    gemv_engine_revb: SIGNOFF FAIL gemv_engine_revb (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+    PASS check-flow_A
+    PASS check-slvt_A
+    PASS check-xprop_A
+    PASS check-scan_A
+    PASS check-flat-timing_A
+    PASS check-idle-power_A
+    FAIL check-floorplan_A
+    PASS check-flow_B
+    PASS check-slvt_B
+    PASS check-xprop_B
+    PASS check-scan_B
+    PASS check-flat-timing_B
+    PASS check-idle-power_B
+    PASS check-floorplan_B
+    PASS equiv_revision_a
+    PASS equiv_revision_b
+    PASS check-pins_engine
+    PASS check-pins_slice
+    PASS check-bad-inputs
+
+``make signoff`` exited 2 after 117 minutes (wall clock, 15 cores). The
+project's checks: SLVT 7.4% (A) and 8.9% (B) of all cells; idle power 5.6%
+(A) and 5.3% (B) of full load; flat timing func SS +8.6 ps (A), +11.9 ps
+(B), FF hold +4.7 ps (A), +0.1 ps (B); pins of revision B: no drift (639 of
+the top, 518 of the slice); every level equivalent to the RTL; scan shift,
+four-state reset and closure bars pass in both revisions.
+
+Both slices are signed off by the command: SIGNOFF PASS for revision A's and
+for revision B's slice (the first whole pass of revision B's slice). Both
+tops pass every check but the static IR drop on VDD::
+
+    gemv_engine:      fail drop/VDD: 1.103 % (at most 1), 7.72 mV at clkbuf_leaf_72_clk (289.71, 100.98)
+    gemv_engine_revb: fail drop/VDD: 1.1063 % (at most 1), 7.74 mV at clkbuf_leaf_7_clk (239.436, 79.92)
+
+against the top's locked share of 1.0% (SO14 had read 0.68% and SO16 0.83% on
+the earlier layouts, with the same power: 344.7 and 345.2 mW now). Read from
+the run's own files (ir/VDD.voltage.csv, power/instances.tsv, the DEF): the
+worst spot of revision A lies at x = 290 um, the column where SO14's worst
+spot also lay (289.9, 42.7), now at y = 101 among six strong leaf drivers of
+the clock tree (BUFx24 and BUFx16f, 0.040 to 0.047 mW each, against about
+0.033 before). The tops' trees, built again against the slices' new timing
+views and latency, have 29 (A) and 32 (B) BUFx24 leaf drivers, against 11 and
+17 before; in revision B a single BUFx24 leaf (0.049 mW) stands at a weak
+spot of the column's grid. Both misses are listed in signoff/pending with
+these figures; no attempt at them has been made yet. What would serve: bound
+the leaf drivers to BUFx16f in the top's tree or spread them, or more straps
+over the column.
+
+Figures of this run, each level (from its ``figures:`` line):
+
+=================  ==========  ==========  ==========  ==========  ==========
+Level              Setup (ps)  Hold (ps)   Power (mW)  Cell area   Wire (um)
+=================  ==========  ==========  ==========  ==========  ==========
+gemv_slice         +24.5       +5.0        73.7        12,188      559,330
+gemv_slice_revb    +16.8       +3.7        74.4        12,206      575,950
+gemv_engine        +30.7       +4.7        344.7       7,497       647,200
+gemv_engine_revb   +35.5       +2.6        345.2       7,461       636,610
+=================  ==========  ==========  ==========  ==========  ==========
+
+The floorplan check of revision A fails only on its listed row (utilization
+60.0% at the floorplan, 60.03% unrounded, against 60%).
