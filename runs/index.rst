@@ -737,6 +737,17 @@ this file give the paths, causes and fixes.
      - 0
      -
      - signoff_5.rst
+   * - X3a
+     - gemv_slice, gemv_slice_revb
+     - first ECO round stopped on a Tcl error in the new port-buffer procedure (mended)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_5.rst
    * - X3
      - gemv_engine
      - BUFx2 put back on w_tvalid (e9341da); sign-off timing; flat SS -8.0

@@ -89,6 +89,12 @@ project's flat timing of revision A then failed at that path::
 block's constraints). Revision B's flat timing passed (func SS +11.9 ps, FF
 hold +0.1 ps) and the pin comparison showed no drift (639 pins).
 
+The first build of X3 stopped in the first ECO round of both revisions'
+slices on a Tcl error in the new procedure (a bracket too few around the
+load's cell name); it was mended before the X3 builds above, which reran every
+stage. A ``--only timing --record`` run on X3's top was stopped when X3 was
+superseded, before it wrote anything.
+
 X4: a BUFx4f put back (commit ``07c2cea``)
 ------------------------------------------
 
@@ -180,6 +186,71 @@ project's checks: SLVT 7.4% (A) and 8.9% (B) of all cells; idle power 5.6%
 (B), FF hold +4.7 ps (A), +0.1 ps (B); pins of revision B: no drift (639 of
 the top, 518 of the slice); every level equivalent to the RTL; scan shift,
 four-state reset and closure bars pass in both revisions.
+
+Excerpts of each level's report (checks in the order they ended, times left
+out):
+
+gemv_slice (``signoff run signoff/gemv_slice.toml -j 12``):
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  power        3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS gemv_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+gemv_engine (``signoff run signoff/gemv_engine.toml -j 12``):
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  power        4 of 4 items passed
+    PASS  routing      6 of 6 items passed
+    FAIL  ir           1 of 2 items passed
+            fail drop/VDD: 1.103 % (at most 1), 7.72 mV at clkbuf_leaf_72_clk (289.71, 100.98)
+    PASS  lvs          7 of 7 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF FAIL gemv_engine (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+gemv_slice_revb (``signoff run signoff/gemv_slice_revb.toml -j 12``):
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS gemv_slice_revb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+gemv_engine_revb (``signoff run signoff/gemv_engine_revb.toml -j 12``):
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  power        4 of 4 items passed
+    PASS  routing      6 of 6 items passed
+    FAIL  ir           1 of 2 items passed
+            fail drop/VDD: 1.1063 % (at most 1), 7.74 mV at clkbuf_leaf_7_clk (239.436, 79.92)
+    PASS  clocks       16 of 16 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF FAIL gemv_engine_revb (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
 
 Both slices are signed off by the command: SIGNOFF PASS for revision A's and
 for revision B's slice (the first whole pass of revision B's slice). Both
