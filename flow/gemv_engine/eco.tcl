@@ -9,22 +9,14 @@ if {![info exists eco_from]} {
 # The routed engine is mended in place: the last setup and hold misses are repaired on
 # the extracted wires of 5_route, and cells at the router's markers are resized or
 # moved. Only the nets that these edits touch are routed again.
-#
-# The round is timed as sign-off times the layout: at SS, TT and FF, with the port
-# budgets counted from the register nearest the mean clock arrival on the extracted
-# wires. The constraints are therefore read once more after the parasitics, and
-# the parasitics again after them, since a load that the constraints set is timed
-# wrongly until they are.
-load_kit {SS TT FF}
+# The round is timed as sign-off times the layout (constrain_on_wires).
+load_kit $signoff_corners
 load_stage $eco_from
 set_wire_estimates
 set_dont_use $kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_spef $build_dir/$eco_from.spef
-set ::clock_tree_built 1
-load_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-read_spef $build_dir/$eco_from.spef
+constrain_on_wires $build_dir/$eco_from.spef
 report_stage $eco_to.before
 
 set before [cell_snapshot]

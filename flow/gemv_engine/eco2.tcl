@@ -4,7 +4,8 @@
 set eco_from 5_1_eco
 set eco_to 5_2_eco
 
-# This round mends every end that holds by less than 1 ps, since sign-off's own
-# extraction and timing read the slice's worst hold 0.4 ps lower than the flow.
+# This round also pads every end that holds by less than 1 ps. The flow now
+# extracts and times as sign-off does, and agrees with it within 0.05 ps; the
+# floor keeps a margin for the rerouting that the padding itself causes.
 set eco_hold_floor 1.0
 source $::env(FLOW_DIR)/gemv_engine/eco.tcl

@@ -112,8 +112,8 @@ set timing_corners {SS FF}
 set hold_margin 10
 
 # ECO ON THE ROUTED ENGINE
-# As in the slice: threshold swaps first with a setup margin for sign-off's own
-# extraction, hold buffers off late paths while 5 ps of FF hold stay in hand, and
+# As in the slice: threshold swaps first with a setup margin for the nets routed
+# again, hold buffers off late paths while 5 ps of FF hold stay in hand, and
 # hold repair that mends misses alone.
 set eco_setup_margin 5
 set eco_hold_reserve 5

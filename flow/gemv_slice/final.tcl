@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/gemv_slice/setup.tcl
 
-load_kit {SS TT FF}
+load_kit $signoff_corners
 load_stage 5_2_eco
 set_wire_estimates
 
@@ -27,15 +27,9 @@ write_verilog $build_dir/6_final.v
 write_verilog -remove_cells $kit_physical_cells $build_dir/6_final.logic.v
 
 # PARASITICS
-# The layout is reported as sign-off times it: at SS, TT and FF, with the port
-# budgets counted from the register nearest the mean clock arrival on these
-# wires, so the constraints come after the parasitics, and the parasitics again
-# after the loads that the constraints set.
+# The layout is reported as sign-off times it (constrain_on_wires).
 extract_wires $build_dir/6_final.def $build_dir/6_final.spef
-set ::clock_tree_built 1
-load_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-read_spef $build_dir/6_final.spef
+constrain_on_wires $build_dir/6_final.spef
 
 report_utilization 6_final
 report_stage 6_final

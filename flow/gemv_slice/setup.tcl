@@ -104,8 +104,8 @@ set eco_hold_margin -0.5
 # FF hold slack that each end keeps when hold buffers come off a late path
 set eco_hold_reserve 5
 
-# Threshold swaps on the extracted wires aim this far past the clock, for what
-# sign-off's own extraction and timing may differ by.
+# Threshold swaps on the extracted wires aim this far past the clock, a margin
+# for the nets that the round routes again afterwards.
 set eco_setup_margin 5
 
 # REVISION B

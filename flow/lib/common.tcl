@@ -74,6 +74,21 @@ proc load_stage {stage} {
     load_constraints $::env(SDC_FILE)
 }
 
+# CONSTRAINTS ON EXTRACTED WIRES
+# A routed stage is timed as sign-off times it: at each of signoff_corners, with
+# the port budgets counted from the register nearest the mean clock arrival on
+# its extracted wires. The constraints are therefore read after the parasitics,
+# and the parasitics once more after them, since a load that the constraints set
+# is timed wrongly until they are.
+set signoff_corners {SS TT FF}
+
+proc constrain_on_wires {spef} {
+    set ::clock_tree_built 1
+    load_constraints $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+}
+
 # Each stage leaves a database for the next and a DEF for the open tools and sign-off.
 proc save_stage {stage} {
     global build_dir
