@@ -792,3 +792,14 @@ this file give the paths, causes and fixes.
      -
      -
      - signoff_5.rst
+   * - CI4
+     - all
+     - CI on a clean clone of b434a53: 58 passed, 0 failed, 28 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_5.rst

@@ -139,6 +139,13 @@ pending list without revision B's rows), with an empty HOME and 8 threads,
 beside the trial builds: 58 passed, 0 failed, in 23 minutes. Later commits
 change documents and records only.
 
+CI4: CI after the tidy-up
+-------------------------
+
+``.ci/run`` on a clean clone of commit ``b434a53`` (one procedure for the
+constraints on extracted wires, which rebuilds MS1's DEF and GDS byte for
+byte), empty HOME, 8 threads: 58 passed, 0 failed, in 28 minutes.
+
 MS1: make signoff on a clean checkout of release 1.0
 ----------------------------------------------------
 
