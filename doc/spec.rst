@@ -775,10 +775,11 @@ no setup to SI pins, lockup latches, slice     inside ``clk``, functional mode o
 (both levels, functional mode)                 takes D. The proof is the equivalence of each
                                                level's final netlist with the RTL, which has no
                                                scan path, under ``scan_en = 0``: sign-off's
-                                               equiv check and ``make equiv`` (eqcheck with the
-                                               constant ``scan_en: 0``) both pass at every level
-                                               of both revisions, so nothing at those pins
-                                               reaches a register or a functional output.
+                                               equiv check and ``make equiv`` (the equivalence
+                                               checker with ``scan_en`` held at 0) both pass
+                                               at every level of both revisions, so nothing
+                                               at those pins reaches a register or a
+                                               functional output.
                                                Setup on these paths is timed in the shift mode,
                                                and hold stays checked in both modes
 =============================================  =================================================

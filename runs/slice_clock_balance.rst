@@ -19,7 +19,7 @@ the top's output registers launch early against it.
 
 The tree stage places each slice's clock pin on placement estimates. Read on
 the engines routed by the flow of commit ``9948baf`` (6_final, SS, extracted
-wires, with a probe script that loaded one corner in laypnr and read each
+wires, with a probe script that loaded one corner in the place-and-route tool and read each
 slice's pin arrival and the mean latency behind the pin from the slice's
 latency file), the estimates had put the top's registers about 30 ps later
 than its routed wires do and the slices' pins only about 17 ps later:
