@@ -49,11 +49,11 @@ $(4)/gemv_engine.v: $(BUILD)/$(3)/6_final.odb
 
 $(4)/gemv_slice.spef: $(BUILD)/$(2)/6_final.odb
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(2)/6_final.spef $$@
+	sed 's/^\*DATE .*/*DATE ""/' $(BUILD)/$(2)/6_final.spef > $$@
 
 $(4)/gemv_engine.spef: $(BUILD)/$(3)/6_final.odb
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(3)/6_final.spef $$@
+	sed 's/^\*DATE .*/*DATE ""/' $(BUILD)/$(3)/6_final.spef > $$@
 
 $(4)/gemv_slice.lef: $(BUILD)/$(2)/abstract/gemv_slice.lef
 	@mkdir -p $$(@D)

@@ -52,7 +52,10 @@ applies the scaling at every corner, TT included. Every timing figure on an
 SRAM path, and every Liberty arc that contains one, is therefore an estimate.
 
 The ASAP7 kit has one RC rule set, so each level has one SPEF, which serves
-every corner.
+every corner. The extractor writes the time of the run into the SPEF's
+``*DATE`` field, and the collecting step empties that field, so every file of
+the folder is the same byte for byte when ``make handoff`` is run again on the
+same layouts. ``MANIFEST.txt`` lets the chip team check that.
 
 The timing models are written one corner a session, from the routed block
 and its SPEF, with each slice timed by its own model of the same corner.
