@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 set sram_clocks [detach_macro_clocks fakeram* clk]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_span \
+    -sink_clustering_buffer $clock_leaf_buffer \
     -distance_between_buffers $clock_buffer_distance
 attach_macro_clocks $sram_clocks
 

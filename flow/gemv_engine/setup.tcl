@@ -53,10 +53,14 @@ set south_pins {r_tdata r_tvalid r_tready r_tlast}
 # the slices' M5 supply, and M8 and M9 carry supply alone. Each strap is given as
 # width, pitch, offset of the first (VSS) strap's centre from the core's corner and,
 # where VDD does not lie half a pitch on, the gap between the pair.
+# M5 straps stand 1.08 um apart in the column, VSS and VDD in turn, so that no
+# rail runs more than 2.16 um from a via stack of its net. The rails lose about
+# 23 mV/mA for each um, and a leaf clock buffer at the end of a 3.6 um stub
+# behind a bank's halo dropped 5.3 mV on the rail alone at a 4.32 um pitch.
 set tap_distance 20
 set rail_width 0.018
 set grid {
-    M5 {0.12 4.32 1.08}
+    M5 {0.12 2.16 1.08}
     M6 {0.288 5.4 4.83}
     M7 {0.544 10.8 1.68 1.616}
     M8 {2.0 19.77 13.44 1.0}
@@ -98,10 +102,14 @@ set slice_order {u_slice0 u_slice1 u_slice2 u_slice3}
 # the slices, as in the slice, and each slice's clock pin then moves up the tree
 # until the slices' registers are clocked with the top's own. Hold is repaired
 # at SS and FF together.
+# A leaf buffer draws its load's switching current from the rail it sits on, so
+# leaves drive 20 sinks within 30 um through a BUFx12 at most: about 40 uA, half
+# of what a 40-sink cluster of 60 um took.
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_cluster_size 40
-set clock_cluster_span 60
+set clock_leaf_buffer BUFx12_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_span 30
 set clock_buffer_distance 100
 set clock_max_skew 30
 set slice_wire_cost 0.3
