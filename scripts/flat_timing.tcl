@@ -87,6 +87,83 @@ foreach slice $slices {
     }
 }
 
+# PARASITIC ANNOTATION
+set log_dir [setting FLAT_REPORTS]
+file mkdir $log_dir
+report_parasitic_annotation -report_unannotated > $log_dir/annotation_${mode}_$corner.txt
+
+set channel [open $log_dir/annotation_${mode}_$corner.txt]
+set annotation [split [read $channel] \n]
+close $channel
+set section ""
+set found {}
+set listed {unannotated {} partial {}}
+foreach line $annotation {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+        set section unannotated
+        dict set found $section $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+        set section partial
+        dict set found $section $count
+    } elseif {[string trim $line] ne ""} {
+        if {$section eq ""} {
+            fail_run "unparsed line in $log_dir/annotation_${mode}_$corner.txt: $line"
+        }
+        dict lappend listed $section [string trim $line]
+    }
+}
+foreach section {unannotated partial} {
+    if {![dict exists $found $section] || [dict get $found $section] != [llength [dict get $listed $section]]} {
+        fail_run "the parasitic annotation report does not list its $section drivers"
+    }
+}
+set unannotated [dict get $found unannotated]
+
+# Extraction writes a net only where the router laid a wire, and an output that
+# the netlist leaves open, or a net with no pin or port besides its driver, has
+# none. Every other driver must be annotated in full. A slice pin on the net
+# counts as a load, because each level wires its own side of the pin.
+set classes {open_output 0 no_load 0 wired 0 partial 0}
+set lines {}
+foreach section {unannotated partial} {
+    foreach name [dict get $listed $section] {
+        set driver [get_pins -quiet $name]
+        set cell port
+        if {[llength $driver] == 1} {
+            set cell [get_property [get_cells -of_objects $driver] ref_name]
+        } else {
+            set driver [get_ports -quiet $name]
+        }
+        if {[llength $driver] != 1} {
+            fail_run "cannot find $name of the parasitic annotation report"
+        }
+        set net [get_nets -quiet -of_objects $driver]
+        if {$section eq "partial"} {
+            set class partial
+        } elseif {![llength $net]} {
+            set class open_output
+        } elseif {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+            set class wired
+        } else {
+            set class no_load
+        }
+        dict incr classes $class
+        lappend lines [list $class $name $cell [expr {[llength $net] ? [get_full_name $net] : "-"}]]
+    }
+}
+set channel [open $log_dir/unannotated_${mode}_$corner.txt w]
+foreach line [lsort -index 0 [lsort -index 1 $lines]] {
+    puts $channel [join $line]
+}
+close $channel
+puts [format "flat_timing: %s %s %d drivers without parasitics (open_output %d no_load %d wired %d), %d in part" \
+    $mode $corner $unannotated [dict get $classes open_output] [dict get $classes no_load] \
+    [dict get $classes wired] [dict get $classes partial]]
+if {[dict get $classes wired] || [dict get $classes partial]} {
+    fail_run "wired drivers without full parasitics in $mode $corner: [dict get $classes wired] unannotated,\
+        [dict get $classes partial] in part, see $log_dir/unannotated_${mode}_$corner.txt"
+}
+
 # CLOCKS
 # A placed level has no tree yet, and a propagated clock through its unbuffered
 # net says nothing, so clocks stay ideal until every level has its tree. Port
@@ -101,20 +178,10 @@ if {$propagated} {
 }
 
 # RESULTS
-set log_dir [setting FLAT_REPORTS]
-file mkdir $log_dir
-report_parasitic_annotation > $log_dir/annotation_${mode}_$corner.txt
 report_checks -path_delay max -digits 1 -fields {slew cap fanout} > $log_dir/setup_${mode}_$corner.txt
 report_checks -path_delay max -group_path_count 10 -digits 1 >> $log_dir/setup_${mode}_$corner.txt
 report_checks -path_delay min -digits 1 -fields {slew cap fanout} > $log_dir/hold_${mode}_$corner.txt
 report_checks -path_delay min -group_path_count 10 -digits 1 >> $log_dir/hold_${mode}_$corner.txt
-
-set channel [open $log_dir/annotation_${mode}_$corner.txt]
-set annotation [read $channel]
-close $channel
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    fail_run "no parasitic annotation report"
-}
 
 # CLOCK ARRIVAL BY LEVEL
 # Where the clocks are propagated: the arrival at the registers' clock pins, the
