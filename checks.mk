@@ -1,6 +1,6 @@
 .PHONY: checks check-slvt check-xprop check-scan check-scan-slice check-scan-engine check-flat-timing \
 	check-idle-power check-bad-inputs check-scan-example bad-slvt bad-xprop bad-scan bad-flat-timing \
-	bad-idle-power
+	bad-flat-annotation bad-idle-power
 
 # The include leaves the default goal of the including Makefile as it was.
 checks_default_goal := $(.DEFAULT_GOAL)
@@ -179,7 +179,7 @@ check-idle-power: $(CELL_MODELS)/cells.f $(CHECK_TOP_SPEF) $(CHECK_SLICE_SPEF)
 # BAD INPUTS
 # Each check must fail on its example in tests/cases/checks, for the reason given.
 BAD_DIR := $(CHECKS)/bad_inputs
-BAD_INPUTS := bad-slvt bad-xprop bad-scan bad-flat-timing bad-idle-power bad-flow
+BAD_INPUTS := bad-slvt bad-xprop bad-scan bad-flat-timing bad-flat-annotation bad-idle-power bad-flow
 
 expect_failure = @mkdir -p $(BAD_DIR); { $(2); } > $(BAD_DIR)/$(1).log 2>&1; status=$$?; \
 	grep '^FAIL' $(BAD_DIR)/$(1).log; \
@@ -203,6 +203,11 @@ bad-scan: $(CELL_MODELS)/cells.f
 bad-flat-timing: THREADS = 1
 bad-flat-timing:
 	$(call expect_failure,$@,FLAT_TASK=timing FLAT_MODE=func FLAT_CORNER=SS FLAT_TOP_NETLIST=tests/cases/checks/flat/gemv_engine.v FLAT_SLICE_NETLIST=tests/cases/checks/flat/gemv_slice.v FLAT_TOP_SPEF=tests/cases/checks/flat/truncated.spef FLAT_SLICE_SPEF=tests/cases/checks/flat/truncated.spef FLAT_ESTIMATED=gemv_engine FLAT_PROPAGATED=0 FLAT_REPORTS=$(BAD_DIR)/flat $(PNR_RUN) scripts/flat_timing.tcl,^FAIL flat_timing: cannot read tests/cases/checks/flat/truncated.spef)
+
+# The slice's SPEF lacks the net between its two cells, which has a wire.
+bad-flat-annotation: THREADS = 1
+bad-flat-annotation:
+	$(call expect_failure,$@,FLAT_TASK=timing FLAT_MODE=func FLAT_CORNER=SS FLAT_TOP_NETLIST=tests/cases/checks/flat/gemv_engine.v FLAT_SLICE_NETLIST=tests/cases/checks/flat/gemv_slice.v FLAT_TOP_SPEF=tests/cases/checks/flat/gemv_engine.spef FLAT_SLICE_SPEF=tests/cases/checks/flat/gemv_slice_missing_net.spef FLAT_ESTIMATED= FLAT_PROPAGATED=0 FLAT_REPORTS=$(BAD_DIR)/flat_annotation $(PNR_RUN) scripts/flat_timing.tcl,^FAIL flat_timing: wired drivers without full parasitics in func SS: 4 unannotated$(comma) 0 in part)
 
 bad-idle-power: THREADS = 1
 bad-idle-power: $(CELL_MODELS)/cells.f
