@@ -137,7 +137,7 @@ check-flat-timing: $(CHECK_TOP_SPEF) $(CHECK_SLICE_SPEF)
 	  FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_SLICE_SPEF=$(CHECK_SLICE_SPEF) \
 	  FLAT_ESTIMATED="$(CHECK_ESTIMATED)" FLAT_PROPAGATED=$(CHECK_PROPAGATED) FLAT_REPORTS=$(FLAT_DIR) \
 	  $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/timing_$$session.log 2>&1; status=$$?; \
-	  grep '^flat_timing: .* drivers without parasitics ' $(FLAT_DIR)/timing_$$session.log; \
+	  grep '^flat_timing: .* \(drivers without parasitics\|group\) ' $(FLAT_DIR)/timing_$$session.log; \
 	  grep '^\(PASS\|FAIL\) flat_timing' $(FLAT_DIR)/timing_$$session.log \
 	    || echo "FAIL flat_timing $$session: no result, see $(FLAT_DIR)/timing_$$session.log"; \
 	  test $$status = 0 || failed=$$((failed + 1)); \

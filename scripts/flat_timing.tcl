@@ -36,6 +36,40 @@ proc load_libraries {corner} {
     }
 }
 
+proc worst_of {ends} {
+    set worst {}
+    foreach end $ends {
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc in_boundary_group {end} {
+    set start [get_property $end startpoint]
+    if {[get_property $start is_port] && [get_property $start direction] eq "input"
+        && [string match w_* [get_full_name $start]]} {
+        return 1
+    }
+    set finish [get_property $end endpoint]
+    if {[get_property $finish is_port] && [get_property $finish direction] eq "output"
+        && [string match r_* [get_full_name $finish]]} {
+        return 1
+    }
+    set previous ""
+    foreach point [get_property $end points] {
+        set level top
+        regexp {^(u_slice[^/]*)/} [get_full_name [get_property $point pin]] -> level
+        if {$previous ne "" && $level ne $previous} {
+            return 1
+        }
+        set previous $level
+    }
+    return 0
+}
+
 # ESTIMATED PARASITICS
 # Until a level is routed, its parasitics are estimated from the placement in a
 # session of its own and written as SPEF, so that the flat session reads every
@@ -177,6 +211,19 @@ if {$propagated} {
     set_propagated_clock [all_clocks]
 }
 
+# BOUNDARY GROUPS
+set weight_inputs [get_ports -quiet -filter "direction == input" w_*]
+set result_outputs [get_ports -quiet -filter "direction == output" r_*]
+set slice_pins [get_pins -quiet -of_objects $slices]
+foreach {group objects} [list weight_input $weight_inputs result_drain $result_outputs slice_pins $slice_pins] {
+    if {![llength $objects]} {
+        fail_run "no pins or ports for the group $group"
+    }
+}
+group_path -name weight_input -from $weight_inputs
+group_path -name slice_pins -through $slice_pins
+group_path -name result_drain -to $result_outputs
+
 # RESULTS
 report_checks -path_delay max -digits 1 -fields {slew cap fanout} > $log_dir/setup_${mode}_$corner.txt
 report_checks -path_delay max -group_path_count 10 -digits 1 >> $log_dir/setup_${mode}_$corner.txt
@@ -220,6 +267,47 @@ if {$propagated} {
 set setup [sta::worst_slack -max]
 set total [sta::total_negative_slack -max]
 set hold [sta::worst_slack -min]
+
+# WORST SLACK BY GROUP
+# Each boundary group is found by its own points, so a path from a weight input
+# into a slice counts in both groups. The rest are the paths that group_path
+# leaves in the clock groups. find_timing_paths does not tell a path's group, so
+# the worst path of each group is classified by its own points.
+set figures {}
+foreach delay {max min} {
+    dict set figures weight_input $delay [worst_of [find_timing_paths -from $weight_inputs -path_delay $delay -group_path_count 1]]
+    dict set figures slice_pins $delay [worst_of [find_timing_paths -through $slice_pins -path_delay $delay -group_path_count 1]]
+    dict set figures result_drain $delay [worst_of [find_timing_paths -to $result_outputs -path_delay $delay -group_path_count 1]]
+    set rest {}
+    foreach end [find_timing_paths -path_delay $delay -group_path_count 1] {
+        if {![in_boundary_group $end]} {
+            lappend rest $end
+        }
+    }
+    dict set figures rest $delay [worst_of $rest]
+}
+
+set channel [open $log_dir/groups_${mode}_$corner.txt w]
+dict for {group slacks} $figures {
+    foreach delay {max min} {
+        if {[dict get $slacks $delay] eq ""} {
+            fail_run "no [dict get {max setup min hold} $delay] path in the group $group"
+        }
+    }
+    set line [format "flat_timing: %s %s group %s setup %.1f hold %.1f" $mode $corner $group \
+        [dict get $slacks max] [dict get $slacks min]]
+    puts $line
+    puts $channel $line
+}
+close $channel
+
+# Every path is in some group, so the groups' worst must be the overall worst.
+foreach {delay overall} [list max $setup min $hold] {
+    set worst [tcl::mathfunc::min {*}[lmap group [dict keys $figures] {dict get $figures $group $delay}]]
+    if {abs($worst - $overall) > 0.05} {
+        fail_run "the groups' worst [dict get {max setup min hold} $delay] slack $worst is not the overall $overall"
+    }
+}
 set basis [expr {$propagated ? "propagated clocks" : "ideal clocks"}]
 if {[info exists ::env(FLAT_ESTIMATED)] && $::env(FLAT_ESTIMATED) ne ""} {
     append basis ", parasitics of [join $::env(FLAT_ESTIMATED) { and }] estimated from placement"
