@@ -62,6 +62,9 @@ proc balance_slice_clocks {before_name} {
         move_gate_up $inst [expr {$top_mean - $wire}] $candidates $slice_wire_cost clk $slice_latency
         set new_net [$iterm getNet]
         if {$new_net eq $old_net} {
+            if {[tune_slice_driver $inst [expr {$top_mean - $slice_latency}] $pin_arrival]} {
+                incr index
+            }
             continue
         }
         # The slice keeps its other nets' wires: only its clock net changes.
@@ -82,9 +85,105 @@ proc balance_slice_clocks {before_name} {
     }
     return $index
 }
+
+# A slice whose pin stays on its net gets a clock buffer of its own, sized, placed
+# and fed so that its registers come nearest the top's mean: the tree's levels
+# lie about 35 ps apart, which is coarser than the balance needs. The buffer is
+# fed from the net that drives the slice's present driver or from the net one
+# level higher, and stands between the pin and that net's driver. Each trial is
+# timed on estimated wires, and its change from the estimate of the present
+# tree is added to the pin's arrival on the extracted wires.
+proc input_net {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} {
+            return [$term getNet]
+        }
+    }
+    error "eco: [$inst getName] has no input net"
+}
+
+proc tune_slice_driver {inst wanted arrival} {
+    global slice_buffers slice_buffer_steps build_dir eco_from
+    set block [ord::get_db_block]
+    set name [$inst getName]
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    if {[llength [$net getBTerms]]} {
+        return 0
+    }
+    set driver [net_driver $net]
+    set feeds [list [input_net $driver]]
+    if {![llength [[lindex $feeds 0] getBTerms]]} {
+        set above [input_net [net_driver [lindex $feeds 0]]]
+        if {![llength [$above getBTerms]]} {
+            lappend feeds $above
+        }
+    }
+    lassign [iterm_centre $pin] pin_x pin_y
+    estimate_parasitics -placement
+    set start_estimate [get_property [get_pins $name/clk] arrival_max_rise]
+
+    # A driver shared with other sinks is left to them, and the slice gets a copy.
+    set shared [expr {[llength [$net getITerms]] != 2}]
+    set buffer $driver
+    if {$shared} {
+        set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_${name}"]
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        set own_net [odb::dbNet_create $block "clknet_${name}"]
+        $own_net setSigType CLOCK
+        [lindex [lmap term [$buffer getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] connect $own_net
+        $pin disconnect
+        $pin connect $own_net
+    }
+    set input [lindex [lmap term [$buffer getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+    set start [list [$driver getMaster] [$driver getLocation] [input_net $driver]]
+    set best [list [expr {abs($arrival - $wanted)}] {*}$start $arrival]
+    foreach feed $feeds {
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect $feed
+        lassign [inst_centre [net_driver $feed]] feed_x feed_y
+        foreach cell $slice_buffers {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            foreach step $slice_buffer_steps {
+                set x [expr {round($pin_x + $step * ($feed_x - $pin_x))}]
+                set y [expr {round($pin_y + $step * ($feed_y - $pin_y))}]
+                $buffer setLocation $x $y
+                estimate_parasitics -placement
+                set estimate [expr {$arrival + [get_property [get_pins $name/clk] arrival_max_rise] - $start_estimate}]
+                if {abs($estimate - $wanted) < [lindex $best 0]} {
+                    set best [list [expr {abs($estimate - $wanted)}] [$buffer getMaster] [list $x $y] $feed $estimate]
+                }
+            }
+        }
+    }
+    lassign $best error master place feed estimate
+    set changed [expr {[list $master $place $feed] ne $start}]
+    if {$shared && !$changed} {
+        $pin disconnect
+        $pin connect $net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $own_net
+        set buffer $driver
+    } else {
+        $input disconnect
+        $input connect $feed
+        $buffer swapMaster $master
+        $buffer setLocation {*}$place
+    }
+    estimate_parasitics -placement
+    read_spef $build_dir/$eco_from.spef
+    puts [format "eco: %s driven by %s %s at (%.1f, %.1f) from %s, pin at %.1f ps for %.1f, was %.1f" $name \
+        [$buffer getName] [$master getName] [ord::dbu_to_microns [lindex $place 0]] \
+        [ord::dbu_to_microns [lindex $place 1]] [$feed getName] $estimate $wanted $arrival]
+    return $changed
+}
+
 if {$eco_from eq "5_route"} {
     set moved [balance_slice_clocks before]
-    puts "eco: $moved slice clock pins moved"
+    puts "eco: $moved slice clock pins moved or their buffers changed"
     if {$moved} {
         estimate_parasitics -placement
         read_spef $build_dir/$eco_from.spef

@@ -116,6 +116,8 @@ set slice_wire_cost 0.3
 # On the routed wires a slice's registers may lie this far from the top's mean
 # before the ECO moves its pin, half the delay of a level of the tree.
 set slice_balance_tolerance 12
+set slice_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set slice_buffer_steps {0.0 0.2 0.4 0.6 0.8}
 set timing_corners {SS FF}
 set hold_margin 10
 
