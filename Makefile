@@ -280,6 +280,7 @@ signoff:
 	  for check in check-flow check-slvt check-xprop check-scan check-flat-timing check-idle-power check-floorplan; do \
 	    $(call signoff_step,$${check}_$$revision,$(MAKE) $$check CHECK_REVISION=$$revision); \
 	  done; \
+	  $(call signoff_step,report-latency_$$revision,$(MAKE) report-latency CHECK_REVISION=$$revision); \
 	done
 	@$(call signoff_step,equiv_revision_a,$(MAKE) equiv)
 	@$(call signoff_step,equiv_revision_b,$(MAKE) equiv-revb)
