@@ -545,7 +545,8 @@ Clock trees
 ~~~~~~~~~~~
 
 Both trees are built of LVT buffers (BUFx12, BUFx16f and BUFx24) and routed on
-M4 and M5, at the top up to M7. The insertion delay matters mostly through
+M4 and M5, at the top up to M7. At the top the leaves are BUFx12 alone, for
+the rails' sake (see Power grid). The insertion delay matters mostly through
 OCV: 5% of the part of two clock paths that they do not share comes off
 every hold check and every port budget.
 
@@ -582,7 +583,13 @@ whose arrival puts its registers with the top's own. The tree stage decides
 this on placement estimates, which put the top's registers later than their
 routed wires do, so the first ECO round on the routed top measures each slice
 again on extracted wires and moves any pin whose registers lie more than 12
-ps, half a level of the tree, from the top's mean. The top's insertion delay
+ps, half a level of the tree, from the top's mean. A slice whose pin stays on
+its net instead gets a clock buffer of its own (a BUFx12, BUFx16f or BUFx24),
+fed from the net above its driver or one level higher and placed between its
+pin and that net's driver, whichever of these puts its registers nearest the
+top's mean. The levels of the tree lie about 35 ps apart, so moving a pin
+alone left the slices of revision A 16 to 20 ps after the top at SS and broke
+flat hold at the result outputs by 3.6 ps at FF. The top's insertion delay
 thus follows from the slice's: about 120 ps to the slice pins and 375 ps
 inside at SS, so the target is about 500 ps at SS. Latency and skew of each
 level and corner are in the integration notes (doc/integration.rst).
@@ -708,6 +715,27 @@ total                                         150 mW
 
 Each slice thus brings ``3 x 3 + 2 x 1.5 = 12`` mW of SRAM, 48 mW for the
 four, plus its cells. The block draws about 215 mA at 0.7 V.
+
+The drop that matters at the top is local. In release 1.0 both tops read
+1.10% (7.7 mV), at a leaf clock buffer at the end of a row beside a bank's
+halo, where the rails ran 3.6 um (A) and 2.9 um (B) past the last via stack
+to the M5 straps, which then stood 4.32 um apart for each net. Of the 7.7 mV,
+about 2.4 mV lay at that via stack (the grid from M9 down to M2) and 5.3 mV
+along the rails. The M1 and M2 rails (18 nm each) together lose about
+23 ohm/um, read from the drop along that row. A leaf buffer draws its load's
+switching current: a 40-sink cluster of 60 um (53 fF at 1.4 GHz) took 47 uW,
+or 67 uA, through a BUFx16f.
+
+The top's share is 7 mV, of which the grid above M2 takes about 2.4 mV at
+the column's worst spot, so a rail may take about 4.6 mV. A buffer drawing
+I at the end of a rail stub of length L drops ``23 x L x I``. We halve the
+M5 pitch in the column to 2.16 um (VSS and VDD straps 1.08 um apart), so that
+no rail runs more than 2.16 um from a stack of its net, and let leaf buffers
+drive at most 20 sinks within 30 um through a BUFx12, about 26 uW or 37 uA.
+The worst stub then drops ``23 x 2.16 x 37 uA = 1.8`` mV, and the column
+about 4.3 mV (0.6%). The extra straps take about 11% of M5's tracks in the
+column, against 5.5% before. The worst pin of the top then becomes a slice's
+M5 supply pin, at about 0.65%.
 
 Budgets
 -------
