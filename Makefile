@@ -195,6 +195,22 @@ PICTURE_WIDTH_gemv_engine := 1000
 PLACEMENT_WIDTH_gemv_slice := 800
 PLACEMENT_WIDTH_gemv_engine := 1100
 
+# Static drop map of each top from a sign-off run's per-pin voltages on VDD, at
+# 1 um a pixel on a scale of 0 to 8 mV, the worst pin ringed. IR_RUN names the
+# run's folder under build/signoff, IR_SUFFIX the pictures' ending.
+IR_DIE_gemv_engine := 491.52 307.2
+IR_DIE_gemv_engine_revb := 465.6 307.2
+IR_RUN ?=
+IR_SUFFIX ?= _ir
+
+.PHONY: ir-pictures
+ir-pictures:
+	@for level in gemv_engine gemv_engine_revb; do \
+	  case $$level in gemv_engine) die="$(IR_DIE_gemv_engine)";; *) die="$(IR_DIE_gemv_engine_revb)";; esac; \
+	  python3 scripts/ir_map.py $(BUILD)/signoff/$(IR_RUN)$$level/ir/VDD.voltage.csv \
+	    $(PICTURE_DIR)/$$level$(IR_SUFFIX).png --die $$die || exit 1; \
+	done
+
 $(foreach level,$(LEVELS_A),$(eval $(call synth_rules,$(level))))
 $(eval $(call copy_netlist,gemv_slice_revb,gemv_slice))
 $(eval $(call copy_netlist,gemv_engine_revb,gemv_engine))
