@@ -208,7 +208,7 @@ ir-pictures:
 	@for level in gemv_engine gemv_engine_revb; do \
 	  case $$level in gemv_engine) die="$(IR_DIE_gemv_engine)";; *) die="$(IR_DIE_gemv_engine_revb)";; esac; \
 	  python3 scripts/ir_map.py $(BUILD)/signoff/$(IR_RUN)$$level/ir/VDD.voltage.csv \
-	    $(PICTURE_DIR)/$$level$(IR_SUFFIX).png --die $$die || exit 1; \
+	    $(PICTURE_DIR)/$${level}$(IR_SUFFIX).png --die $$die || exit 1; \
 	done
 
 $(foreach level,$(LEVELS_A),$(eval $(call synth_rules,$(level))))
