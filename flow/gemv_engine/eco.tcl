@@ -210,7 +210,9 @@ if {$eco_from ne "5_route"} {
     pad_hold_ends $eco_hold_floor $eco_setup_margin
 }
 
-check_port_buffers
+# PORT BUFFERS
+# An input that a repair left without its buffer gets one back beside its pin.
+restore_port_buffers
 
 # ROUTER MARKERS
 set drc_file $report_dir/$eco_from.drc.rpt

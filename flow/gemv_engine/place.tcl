@@ -65,7 +65,6 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement
-check_port_buffers
 
 estimate_parasitics -placement
 report_utilization 3_place

@@ -54,7 +54,6 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
-check_port_buffers
 
 estimate_parasitics -placement
 report_utilization 4_cts

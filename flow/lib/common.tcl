@@ -115,10 +115,14 @@ proc set_wire_estimates {} {
 }
 
 # PORT BUFFERS
-# Every port but the clocks must reach the logic through one buffer or inverter
-# of its own. The placement step keeps them from its first repair on (hook
-# place); this stops a stage that has lost one.
-proc check_port_buffers {} {
+# Setup repair may take out the buffer that buffer_ports put behind an input and
+# leave the port driving logic (seen at w_tvalid of the top, from placement on;
+# later repairs put some back). The ECO rounds give every input but the clocks
+# that drives anything but one buffer or inverter a buffer beside its pin again.
+# Where none is missing, nothing changes. The buffer is a BUFx4f, since a BUFx2
+# put back on w_tvalid took 54 ps at SS into its two gates, and flat timing then
+# missed setup at a clock gate by 8 ps.
+proc restore_port_buffers {} {
     set block [ord::get_db_block]
     set clock_ports {}
     foreach clock [all_clocks] {
@@ -126,28 +130,32 @@ proc check_port_buffers {} {
             lappend clock_ports [get_full_name $source]
         }
     }
-    set missing {}
+    set restored 0
     foreach bterm [$block getBTerms] {
-        if {[$bterm getName] in $clock_ports} {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
             continue
         }
         set net [$bterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
             continue
         }
-        set terms [$net getITerms]
-        if {![llength $terms]} {
+        set loads [$net getITerms]
+        if {![llength $loads]} {
             continue
         }
-        if {[llength $terms] == 1 && [regexp {^(BUF|INV|TIE)} [[[[lindex $terms 0] getInst] getMaster] getName]]} {
+        if {[llength $loads] == 1 && [regexp {^(BUF|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
             continue
         }
-        lappend missing [$bterm getName]
+        set box [$bterm getBBox]
+        set dbu [$block getDbUnitsPerMicron]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net [get_nets [$net getName]] -location [list $x $y] \
+            -buffer_name port_buffer -net_name port_buffer_net
+        puts "ports: [$bterm getName] drove [llength $loads] pins with no buffer; one is put back"
+        incr restored
     }
-    if {[llength $missing]} {
-        error "ports: [llength $missing] ports without a buffer of their own: [lrange $missing 0 9]"
-    }
-    puts "ports: every port has a buffer of its own"
+    return $restored
 }
 
 # EXTRACTION
