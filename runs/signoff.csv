@@ -5,38 +5,38 @@ gemv_engine,bench_idle_end_ns,1146.31
 gemv_engine,bench_idle_start_ns,784.151
 gemv_engine,bench_stream_bits_per_weight,4
 gemv_engine,bench_weights_per_cycle,63.9
-gemv_engine,cell_area_um2,7393.17
+gemv_engine,cell_area_um2,7541.83
 gemv_engine,core_area_um2,150623
 gemv_engine,die_area_um2,150995
 gemv_engine,excepted_endpoints,13789
 gemv_engine,exceptions,16
-gemv_engine,hold_slack_ns,0.004711
+gemv_engine,hold_slack_ns,0.003149
 gemv_engine,max_delays_ns,0.714
 gemv_engine,period_ns,0.714
-gemv_engine,power_mw,344.962
-gemv_engine,setup_slack_ns,0.03074
+gemv_engine,power_mw,345.873
+gemv_engine,setup_slack_ns,0.025644
 gemv_engine,synth_cells,25474
 gemv_engine,timed_endpoints,47873
-gemv_engine,wire_length_um,643101
+gemv_engine,wire_length_um,656259
 gemv_engine_revb,bench_busy_end_ns,6661.98
 gemv_engine_revb,bench_busy_start_ns,735.696
 gemv_engine_revb,bench_idle_end_ns,1146.31
 gemv_engine_revb,bench_idle_start_ns,784.151
 gemv_engine_revb,bench_stream_bits_per_weight,4
 gemv_engine_revb,bench_weights_per_cycle,63.9
-gemv_engine_revb,cell_area_um2,7349.95
+gemv_engine_revb,cell_area_um2,7417.72
 gemv_engine_revb,core_area_um2,142679
 gemv_engine_revb,die_area_um2,143032
 gemv_engine_revb,excepted_endpoints,13789
 gemv_engine_revb,exceptions,16
-gemv_engine_revb,hold_slack_ns,-0.001726
+gemv_engine_revb,hold_slack_ns,0.003759
 gemv_engine_revb,max_delays_ns,0.714
 gemv_engine_revb,period_ns,0.714
-gemv_engine_revb,power_mw,344.518
-gemv_engine_revb,setup_slack_ns,0.034075
+gemv_engine_revb,power_mw,345.8
+gemv_engine_revb,setup_slack_ns,0.017555
 gemv_engine_revb,synth_cells,25474
 gemv_engine_revb,timed_endpoints,47873
-gemv_engine_revb,wire_length_um,637881
+gemv_engine_revb,wire_length_um,627001
 gemv_slice,bench_busy_end_ns,6661.98
 gemv_slice,bench_busy_start_ns,735.696
 gemv_slice,bench_idle_end_ns,1146.31
