@@ -803,3 +803,124 @@ this file give the paths, causes and fixes.
      -
      -
      - signoff_5.rst
+   * - IR0
+     - gemv_engine
+     - release 1.0 rebuilt, sign-off ir alone: VDD 1.103% (A), 1.106% (B)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_6.rst
+   * - X5
+     - gemv_engine
+     - final, M5 every 1.08 um and BUFx12 leaves: ir 0.63% (A), 0.67% (B); flat FF hold -3.6 (A)
+     - +31.8
+     - 0
+     - +4.9
+     -
+     - 0
+     - 0
+     -
+     - signoff_6.rst
+   * - X6
+     - gemv_engine
+     - final, slices' own clock buffers: flat func FF hold +4.5 (A)
+     - +28.9
+     - 0
+     - +3.6
+     -
+     - 0
+     - 0
+     -
+     - signoff_6.rst
+   * - MS2
+     - all
+     - make signoff on dd35483: gemv_slice PASS, gemv_engine FAIL on record only; stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_6.rst
+   * - CI5
+     - all
+     - CI on a clean clone of 0bc5e17: 57 passed, 1 failed (slice B utilization 66.1%), 27 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_6.rst
+   * - PB1
+     - gemv_slice_revb
+     - final, port buffers kept by the placer
+     - +9.2
+     - 0
+     - +4.0
+     - 1,500
+     - 0
+     - 0
+     - 66.1%
+     - signoff_6.rst
+   * - PB2
+     - gemv_slice_revb
+     - route, port buffers dont_touch throughout
+     - -110.7
+     - -25,698.9
+     - -4.4
+     -
+     - 1
+     - 0
+     -
+     - signoff_6.rst
+   * - PB3
+     - gemv_slice_revb
+     - first ECO round (stopped), dont_touch through placement repair
+     - -27.5
+     - -2,645.2
+     - +5.5
+     - 2,079 at the tree
+     -
+     -
+     -
+     - signoff_6.rst
+   * - RB1
+     - gemv_engine
+     - final, release flow: sign-off ir 0.63%, record renewed
+     - +26.5
+     - 0
+     - +3.2
+     - 2,156
+     - 0
+     - 0
+     -
+     - signoff_6.rst
+   * - RB1
+     - gemv_engine_revb
+     - final, release flow: sign-off ir 0.67%, record renewed
+     - +18.6
+     - 0
+     - +3.9
+     - 1,965
+     - 0
+     - 0
+     -
+     - signoff_6.rst
+   * - MS3
+     - all
+     - make signoff on a clean checkout of 73487a2 (release 1.1): all four levels SIGNOFF PASS, checks pass but the listed floorplan row, 129 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_6.rst
