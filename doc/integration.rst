@@ -106,23 +106,23 @@ Clocks and budgets
 it. In scan shift both run at 100 MHz. The budgets below are the time that
 the chip may use outside the block, counted from the mean clock arrival at
 the block's port registers. The block's clock insertion delay is in its
-Liberty model. Measured on the routed layouts of run H8 (runs/) by ``make
-report-latency``, one corner a session on their extracted wires and with no
+Liberty model. Measured on the routed layouts of release 1.1 (run MS3,
+runs/signoff_6.rst) by ``make report-latency``, one corner a session on their extracted wires and with no
 driving cell on the pin, the mean clock arrival at the top's registers after
 the ``clk`` pin is:
 
 ========  ==========  ==========  ==========  ====================
 Revision  SS          TT          FF          spread by corner 
 ========  ==========  ==========  ==========  ====================
-A         540 ps      415 ps      345 ps      18 to 30 ps
-B         521 ps      400 ps      332 ps      20 to 25 ps
+A         565 ps      436 ps      364 ps      22 to 31 ps
+B         538 ps      412 ps      342 ps      29 to 50 ps
 ========  ==========  ==========  ==========  ====================
 
 The slices' registers are clocked with them: in the flat design their means
-lie 8 ps before to 11 ps after the top's at SS in revision A, and 13 to 18 ps
-after in revision B (``make check-flat-timing``, which writes each level's
+lie 8 ps before to 7 ps after the top's at SS in revision A, and 7 ps before
+to 13 ps after in revision B (``make check-flat-timing``, which writes each level's
 arrival; its constraints keep the driving cell on ``clk``, which adds about 16
-ps to every figure there). A slice's own registers lie 373.5 ps (A) and 376.1
+ps to every figure there). A slice's own registers lie 373.9 ps (A) and 377.8
 ps (B) after its ``clk`` pin at SS. The clock enters on the north edge in both revisions.
 
 =====================================  ===========================  ===================
@@ -212,12 +212,9 @@ Status of the figures
 
 Both levels of both revisions have been placed, routed and streamed to GDS,
 and the views of both revisions are built from those layouts by ``make
-handoff``. On the layouts of the flow before commit ``2174913``, revision A
-was signed off by the project's sign-off command at both levels (runs SO13
-and SO14) and revision B was not. The present flow extracts its wires as
-sign-off does and times every corner; on its layouts sign-off's timing
-passes at all four levels (runs X2 and X4, runs/signoff_5.rst), and their
-whole sign-off is the ``make signoff`` run MS1 recorded there. The figures
+handoff``. Release 1.1 (tag ``v1.1``) is signed off by the project's
+sign-off command at all four levels, in the ``make signoff`` run MS3
+(runs/signoff_6.rst). The figures
 above stand as follows.
 
 =============================================  ===============================
@@ -231,18 +228,18 @@ timing of SRAM paths                           estimate at every stage, since
                                                the SRAM views are typical only
 slice power and IR drop                        measured by sign-off on the
                                                workload: 73.7 mW, 0.59%
-                                               (revision A, run SO8)
+                                               (revision A, run MS3)
 block power and top IR drop                    measured by sign-off on the
-                                               workload: 345.0 mW, 0.68%
-                                               (revision A, run SO9)
+                                               workload: 345.9 mW, 0.63%
+                                               (revision A, run MS3)
 clock insertion delay                          measured on the routed
                                                layouts of both revisions
-                                               (run H8, make report-latency)
+                                               (run MS3, make report-latency)
 scan chain length                              from the stitched layouts
 revision B                                     laid out and checked by the
                                                flow, flat timing, the pin
                                                comparison and the project's
                                                checks; sign-off's timing
-                                               passes at both levels (X2),
-                                               whole sign-off in MS1
+                                               passes at both levels,
+                                               SIGNOFF PASS in MS3
 =============================================  ===============================

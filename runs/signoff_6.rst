@@ -252,8 +252,8 @@ VDD drop           0.59%        0.63%        0.32%            0.66%
 power (mW)         73.7         345.9        74.4             345.8
 =================  ===========  ===========  ===============  ================
 
-The drops of the two levels add to 1.22% (A) and 0.99% (B) of the 3% rail
-limit. SLVT is 7.9% (A) and 8.8% (B) of the cells, idle standard-cell power
+The drops of the two levels add, rail by rail, to at most 1.22% (A, VDD:
+0.59% and 0.63%) and 1.05% (B, VSS: 0.38% and 0.67%) of the 3% limit. SLVT is 7.9% (A) and 8.8% (B) of the cells, idle standard-cell power
 6.0% and 5.5% of full load, and flat timing reads func SS +26.5 and +14.9 ps
 setup, func FF +2.4 and +1.5 ps hold. ``make report-latency`` gives the
 registers' mean clock arrival at SS as 373.9 ps (slice A), 565.0 ps (top
