@@ -924,3 +924,14 @@ this file give the paths, causes and fixes.
      -
      -
      - signoff_6.rst
+   * - CI6
+     - all
+     - CI on a clean clone of 6411b70: 58 passed, 0 failed, 25 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_6.rst

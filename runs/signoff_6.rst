@@ -259,5 +259,5 @@ setup, func FF +2.4 and +1.5 ps hold. ``make report-latency`` gives the
 registers' mean clock arrival at SS as 373.9 ps (slice A), 565.0 ps (top
 A), 377.8 ps (slice B) and 537.6 ps (top B).
 
-Not run here: no CI trial of the release commit itself (CI5 ran on the
-commit before the port-buffer change was taken back).
+CI6, on a clean clone of commit ``6411b70`` (release 1.1 and these records)
+with an empty HOME, gave 58 passed and 0 failed in 25 minutes.
