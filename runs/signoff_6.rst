@@ -230,6 +230,46 @@ project check passed but the listed floorplan row of revision A::
     gemv_engine_revb: SIGNOFF PASS gemv_engine_revb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     FAIL check-floorplan_A      (utilization 60.0% of 27513 um2 at the floorplan, listed in signoff/pending)
 
+An excerpt of each level's report in MS3 (the checks that the layout
+changes most)::
+
+    gemv_slice
+    PASS  electrical   13 of 13 items passed, 228 s
+    PASS  slack        36 of 36 items passed, 231 s
+    PASS  lvs          7 of 7 items passed, 248 s
+    PASS  drc          3 of 3 items passed, 678 s
+    PASS  routing      6 of 6 items passed, 692 s
+    PASS  ir           2 of 2 items passed, 924 s
+    PASS  clocks       10 of 10 items passed, 996 s
+    PASS  record       20 of 20 items passed, 0 s
+    gemv_engine
+    PASS  electrical   13 of 13 items passed, 433 s
+    PASS  slack        36 of 36 items passed, 436 s
+    PASS  routing      6 of 6 items passed, 562 s
+    PASS  lvs          7 of 7 items passed, 636 s
+    PASS  ir           2 of 2 items passed, 760 s
+    PASS  clocks       16 of 16 items passed, 789 s
+    PASS  drc          3 of 3 items passed, 1371 s
+    PASS  record       21 of 21 items passed, 0 s
+    gemv_slice_revb
+    PASS  electrical   13 of 13 items passed, 229 s
+    PASS  slack        36 of 36 items passed, 231 s
+    PASS  lvs          7 of 7 items passed, 248 s
+    PASS  routing      6 of 6 items passed, 638 s
+    PASS  drc          3 of 3 items passed, 669 s
+    PASS  ir           2 of 2 items passed, 868 s
+    PASS  clocks       10 of 10 items passed, 927 s
+    PASS  record       20 of 20 items passed, 0 s
+    gemv_engine_revb
+    PASS  electrical   13 of 13 items passed, 168 s
+    PASS  slack        36 of 36 items passed, 172 s
+    PASS  routing      6 of 6 items passed, 560 s
+    PASS  clocks       16 of 16 items passed, 568 s
+    PASS  lvs          7 of 7 items passed, 633 s
+    PASS  ir           2 of 2 items passed, 817 s
+    PASS  drc          3 of 3 items passed, 1401 s
+    PASS  record       21 of 21 items passed, 0 s
+
 The ir check of each top, before (IR0, the layouts of release 1.0) and
 after (MS3)::
 
