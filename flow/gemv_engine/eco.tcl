@@ -93,13 +93,13 @@ proc balance_slice_clocks {before_name} {
 # level higher, and stands between the pin and that net's driver. Each trial is
 # timed on estimated wires, and its change from the estimate of the present
 # tree is added to the pin's arrival on the extracted wires.
-proc input_net {inst} {
+proc input_term {inst} {
     foreach term [$inst getITerms] {
         if {[$term isInputSignal]} {
-            return [$term getNet]
+            return $term
         }
     }
-    error "eco: [$inst getName] has no input net"
+    error "eco: [$inst getName] has no input"
 }
 
 proc tune_slice_driver {inst wanted arrival} {
@@ -112,9 +112,9 @@ proc tune_slice_driver {inst wanted arrival} {
         return 0
     }
     set driver [net_driver $net]
-    set feeds [list [input_net $driver]]
+    set feeds [list [[input_term $driver] getNet]]
     if {![llength [[lindex $feeds 0] getBTerms]]} {
-        set above [input_net [net_driver [lindex $feeds 0]]]
+        set above [[input_term [net_driver [lindex $feeds 0]]] getNet]
         if {![llength [$above getBTerms]]} {
             lappend feeds $above
         }
@@ -132,12 +132,12 @@ proc tune_slice_driver {inst wanted arrival} {
         $buffer setPlacementStatus PLACED
         set own_net [odb::dbNet_create $block "clknet_${name}"]
         $own_net setSigType CLOCK
-        [lindex [lmap term [$buffer getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] connect $own_net
+        [$buffer getFirstOutput] connect $own_net
         $pin disconnect
         $pin connect $own_net
     }
-    set input [lindex [lmap term [$buffer getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
-    set start [list [$driver getMaster] [$driver getLocation] [input_net $driver]]
+    set input [input_term $buffer]
+    set start [list [$driver getMaster] [$driver getLocation] [[input_term $driver] getNet]]
     set best [list [expr {abs($arrival - $wanted)}] {*}$start $arrival]
     foreach feed $feeds {
         if {[$input getNet] ne "NULL"} {
