@@ -301,3 +301,8 @@ A), 377.8 ps (slice B) and 537.6 ps (top B).
 
 CI6, on a clean clone of commit ``6411b70`` (release 1.1 and these records)
 with an empty HOME, gave 58 passed and 0 failed in 25 minutes.
+
+After the release, commit ``4f9b72e`` replaced three inline searches for a
+cell's input in the top's ECO script with one procedure. Both tops' ECO
+stages were run again with it, and their DEF and GDS equal MS3's byte for
+byte.
