@@ -935,3 +935,14 @@ this file give the paths, causes and fixes.
      -
      -
      - signoff_6.rst
+   * - CI7
+     - all
+     - CI on a clean clone of 8e3fdc1: 58 passed, 0 failed, 25 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_6.rst

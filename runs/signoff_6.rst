@@ -305,4 +305,5 @@ with an empty HOME, gave 58 passed and 0 failed in 25 minutes.
 After the release, commit ``4f9b72e`` replaced three inline searches for a
 cell's input in the top's ECO script with one procedure. Both tops' ECO
 stages were run again with it, and their DEF and GDS equal MS3's byte for
-byte.
+byte. CI7, on a clean clone of commit ``8e3fdc1`` with an empty
+HOME, gave 58 passed and 0 failed in 25 minutes.
