@@ -309,5 +309,6 @@ signoff:
 include checks.mk
 include equiv.mk
 include handoff.mk
+include eco.mk
 
 FORCE:

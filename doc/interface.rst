@@ -350,6 +350,12 @@ completes normally, reads zero and has no effect.
      - R
      - 0
      - cycles from the job's first MAC cycle to its last, inclusive
+   * - 9
+     - STREAM_WAIT
+     - R
+     - 0
+     - cycles of the job in which BUSY is 1 and no weight beat is offered
+       (added by the late change of release 1.2)
 
 STATUS
 ~~~~~~
@@ -461,6 +467,38 @@ Requests that meet
      - those beats are emptied with the rest, and the distributor discards
        beats until the next one with ``w_tuser[1]`` = 1, so the next job's
        stream must be sent again from its first beat after BUSY has fallen
+
+STREAM_WAIT
+~~~~~~~~~~~
+
+Register 9 was added after sign-off of release 1.1, as a change made on the
+routed layouts. It tells a job that waits for its weights from one that is
+busy computing.
+
+* A cycle is counted when BUSY is 1 in it and ``w_tvalid`` is 0, whatever
+  ``w_tready`` is. BUSY is 1 from the first ``clk`` cycle after the cycle in
+  which START is accepted, through the cycle in which the job ends: the cycle
+  after the one in which its last result beat is accepted on ``r_``, the
+  cycle in which an ABORT takes effect, or the cycle in which an error stops
+  it. That is the last cycle that can be counted.
+* An accepted START clears it to 0. A rejected START, an ABORT while not
+  BUSY, and writes to it leave it unchanged.
+* It holds its value after the job ends, whether the job completed, was
+  aborted or stopped on an error, until the next accepted START.
+* It stops at 0xFFFF_FFFF and holds there until it is cleared.
+* Each counted cycle reaches the register two cycles after it. A read that
+  the core carries out in cycle n therefore returns the number of counted
+  cycles of the job up to cycle n - 2. A read in the cycle in which the job ends leaves out the last
+  two cycles of the job, a read in the cycle after it leaves out the last
+  one, and every read from the second cycle after the job ends returns the
+  final count. A host that has read BUSY as 0 always reads the final count,
+  since register accesses lie many cycles apart.
+* Core reset alone (``rst_n``) clears it with every other core register, and
+  a job abandoned by the reset leaves no count. A read that completes after
+  the core has left reset returns 0 until a job has counted a cycle.
+* Register reset alone (``reg_rst_n``) leaves it unchanged: a job in flight
+  goes on counting, and the first read after the register reset returns the
+  count as above.
 
 Resets
 ------
