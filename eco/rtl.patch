@@ -43,33 +43,57 @@ diff --git a/rtl/reg_file.sv b/rtl/reg_file.sv
    logic       write;
  
    assign write = access && access_write;
-@@ -116,6 +122,25 @@ module reg_file (
+@@ -116,6 +122,49 @@ module reg_file (
      end
    end
  
 +  // STREAM WAIT
-+  // A cycle of a job in which no weight beat is offered is taken into a
-+  // register first, since w_tvalid arrives late in the cycle, and counted one
-+  // cycle later. An accepted START clears the count, even when the last cycle
-+  // of the job before is still in that register, and the count stops at all
-+  // ones.
++  // w_tvalid arrives late in the cycle and far from here, so it is taken into
++  // a register of its own beside its port, with BUSY delayed to match, and a
++  // waiting cycle is counted one cycle later. An accepted START clears the
++  // count, even when the last cycle of the job before is still on its way.
++  // The count is kept in bytes with registered all-ones flags, so that no
++  // carry runs through more than one byte in a cycle, and stops at all ones.
++  logic            stream_offered;
++  logic            busy_before;
++  logic [3:0][7:0] wait_bytes;
++  logic [3:0]      wait_full;
++  logic [3:0]      wait_carry;     // every lower byte is all ones
++  logic            wait_advance;
++
++  assign stream_waiting = busy_before && !stream_offered;
++  assign wait_carry     = {&wait_full[2:0], &wait_full[1:0], wait_full[0], 1'b1};
++  assign wait_advance   = stream_waiting && !(&wait_full);
++  assign stream_wait    = wait_bytes;
++
++  always_ff @(posedge clk)
++    stream_offered <= stream_valid;
++
 +  always_ff @(posedge clk) begin
-+    if (!rst_n) begin
-+      stream_waiting <= 1'b0;
-+      stream_wait    <= '0;
-+    end else begin
-+      stream_waiting <= busy && !stream_valid;
-+      if (status_start)
-+        stream_wait <= '0;
-+      else if (stream_waiting && (stream_wait != '1))
-+        stream_wait <= stream_wait + 32'd1;
++    if (!rst_n)
++      busy_before <= 1'b0;
++    else
++      busy_before <= busy;
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n || status_start) begin
++      wait_bytes <= '0;
++      wait_full  <= '0;
++    end else if (wait_advance) begin
++      for (int index = 0; index < 4; index++) begin
++        if (wait_carry[index]) begin
++          wait_bytes[index] <= wait_bytes[index] + 8'd1;
++          wait_full[index]  <= (wait_bytes[index] == 8'hfe);
++        end
++      end
 +    end
 +  end
 +
    // READ
    always_comb begin
      case (access_addr)
-@@ -127,6 +152,7 @@ module reg_file (
+@@ -127,6 +176,7 @@ module reg_file (
        CODE_SYMBOL_LO: access_rdata = code_symbol[31:0];
        CODE_SYMBOL_HI: access_rdata = code_symbol[63:32];
        MAC_CYCLES:     access_rdata = mac_cycles;

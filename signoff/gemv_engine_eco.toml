@@ -1,13 +1,38 @@
 # Revision A's top with the late functional change (register 9, STREAM_WAIT),
 # made as an ECO on the routed top of release 1.1. The slices are release
 # 1.1's, as they are. doc/eco_plan.rst sets the ECO's targets.
-include = "signoff/gemv_engine_eco.limits.toml"
+include = ["signoff/gemv_engine_eco.limits.toml", "signoff/gemv_engine_eco.frozen.toml"]
 design = "eco/design.json"
 
 [files]
 synth = "build/gemv_engine_eco/1_synth.v"
 def = "build/gemv_engine_eco/6_final.def"
 gds = "build/gemv_engine_eco/6_final.gds"
+
+
+# CHANGE
+# The [frozen] table is in signoff/gemv_engine_eco.frozen.toml, which the patch step
+# writes; the committed copy must equal the one just built.
+[[rebuilt]]
+built = "build/gemv_engine_eco/frozen.toml"
+committed = "signoff/gemv_engine_eco.frozen.toml"
+
+# Targets of doc/eco_plan.rst
+[[goal]]
+figure = "cells_added"
+max = 400
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 130
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
 
 # MODES
 [[mode]]
@@ -74,3 +99,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # in its SRAMs, so the four slices put about 300 mW on the top's grid.
 [power]
 macro_mw.gemv_slice = 75.0
+
+# STREAM_WAIT STOP
+[[extra_bench]]
+top = "stream_wait_tb"
+files = ["build/eco/src/tb/unit/stream_wait_tb.sv"]
+plusargs = ["+verilator+rand+reset+1 +end=done", "+verilator+rand+reset+1 +end=abort", "+verilator+rand+reset+1 +end=error"]
+timescale = "1ns/1ps"

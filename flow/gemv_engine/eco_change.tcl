@@ -1,0 +1,440 @@
+source $::env(FLOW_DIR)/lib/common.tcl
+source $::env(FLOW_DIR)/lib/eco.tcl
+source $::env(FLOW_DIR)/gemv_engine/setup.tcl
+
+# The late change on the signed-off top: the functional patch that
+# flow/lib/eco_patch.py found between the routed netlist and the synthesis of
+# the changed RTL is built into the routed database. Start cells keep their
+# places; only the nets that the patch touches are routed again.
+set release_dir $::env(RELEASE_DIR)
+set channel [open [file rootname $::env(ECO_PATCH)].tcl]
+set patch [lindex [read $channel] 0]
+close $channel
+
+load_kit $signoff_corners
+read_db $release_dir/6_final.odb
+set_wire_estimates
+set_dont_use $kit_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+constrain_on_wires $release_dir/6_final.spef
+
+# SLACK BEFORE
+proc corner_slacks {stage} {
+    global report_dir signoff_corners
+    set channel [open $report_dir/$stage.corners.txt w]
+    foreach corner $signoff_corners {
+        set setup [worst_slack -max -corner $corner]
+        set hold [worst_slack -min -corner $corner]
+        set line [format "%s: %s setup %.1f ps, hold %.1f ps" $stage $corner $setup $hold]
+        puts $line
+        puts $channel $line
+    }
+    close $channel
+}
+corner_slacks 7_0_release
+report_stage 7_0_release
+
+set before [cell_snapshot]
+set block [ord::get_db_block]
+remove_fillers
+global_route -start_incremental
+
+# NETS OF THE PATCH
+proc db_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
+proc find_net {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [db_name $name]]
+    }
+    if {$net eq "NULL"} {
+        error "eco: no net $name in the routed database"
+    }
+    return $net
+}
+
+proc find_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $name]
+    }
+    if {$inst eq "NULL"} {
+        error "eco: no instance $name in the routed database"
+    }
+    return $inst
+}
+
+# An input port is reached behind its port buffer, which drives nothing else.
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [regexp {^(BUF|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$buffer getMaster] getName]]} {
+            return [[$buffer getFirstOutput] getNet]
+        }
+    }
+    return $net
+}
+
+set eco_nets {}
+foreach name [dict get $patch nets] {
+    dict set eco_nets $name [odb::dbNet_create $block $name]
+}
+
+set clock_pins {}
+set port_nets {}
+proc patch_net {reference inst pin} {
+    global eco_nets clock_pins
+    if {[dict exists $eco_nets $reference]} {
+        return [dict get $eco_nets $reference]
+    }
+    switch -glob -- $reference {
+        @port:* {
+            global port_nets
+            set name [string range $reference 6 end]
+            set net [port_net $name]
+            dict set port_nets $name $net
+            return $net
+        }
+        @clock:* {
+            lappend clock_pins [list $inst $pin]
+            return ""
+        }
+        @gated:* { return [[[find_inst [string range $reference 7 end]] findITerm GCLK] getNet] }
+        1'b* { error "eco: constant $reference on [$inst getName]/$pin" }
+        default { return [find_net $reference] }
+    }
+}
+
+proc connect_pins {inst pins} {
+    dict for {pin reference} $pins {
+        if {$reference eq ""} {
+            continue
+        }
+        set net [patch_net $reference $inst $pin]
+        if {$net ne ""} {
+            [$inst findITerm $pin] connect $net
+        }
+    }
+}
+
+# NEW REGISTERS, CLOCK GATES AND LOGIC
+# Registers come in as their scan twins, and every clock gate takes the scan
+# enable, as the flow's own scan swap leaves them.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set added {}
+set new_flops {}
+foreach register [dict get $patch registers] {
+    set master [dict get $register master]
+    set pins [dict get $register pins]
+    if {[dict get $register clock_gate]} {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [db_name [dict get $register name]]]
+        dict unset pins SE
+        [$inst findITerm SE] connect $scan_enable
+    } else {
+        set inst [odb::dbInst_create $block [scan_twin_master $master] [db_name [dict get $register name]]]
+        [$inst findITerm SE] connect $scan_enable
+        lappend new_flops $inst
+    }
+    connect_pins $inst $pins
+    lappend added $inst
+}
+foreach cell [dict get $patch cells] {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $cell master]] [dict get $cell name]]
+    connect_pins $inst [dict get $cell pins]
+    lappend added $inst
+}
+
+# INPUTS MOVED TO THE NEW LOGIC
+foreach item [dict get $patch reconnections] {
+    set iterm [[find_inst [dict get $item inst]] findITerm [dict get $item pin]]
+    $iterm disconnect
+    $iterm connect [dict get $eco_nets [dict get $item net]]
+}
+
+# ROUTED CELLS LEFT WITHOUT LOADS
+set outputs {}
+foreach name [dict get $patch removed] {
+    set inst [find_inst $name]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend outputs [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+}
+foreach net $outputs {
+    if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
+        error "eco: [$net getName] still has loads once its driver is removed"
+    }
+    odb::dbNet_destroy $net
+}
+set removed [llength [dict get $patch removed]]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+    }
+}
+puts "eco: [llength $added] cells added, $removed removed"
+
+# PLACES
+# Each new cell starts at the centre of the placed pins on its nets, and cells
+# that reach only new cells follow their neighbours. The legalizer then moves
+# the new cells alone into free sites, with every start cell locked.
+proc net_pin_centres {net skip} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst in $skip} {
+            continue
+        }
+        lappend points [iterm_centre $iterm]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend points [bterm_centre $bterm]
+    }
+    return $points
+}
+
+set waiting $added
+set placed {}
+for {set pass 0} {$pass < 8 && [llength $waiting]} {incr pass} {
+    set unplaced {}
+    foreach inst $waiting {
+        set points {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            lappend points {*}[net_pin_centres $net $waiting]
+        }
+        if {![llength $points]} {
+            lappend unplaced $inst
+            continue
+        }
+        set x 0
+        set y 0
+        foreach point $points {
+            incr x [lindex $point 0]
+            incr y [lindex $point 1]
+        }
+        $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+        $inst setPlacementStatus PLACED
+    }
+    set waiting $unplaced
+}
+if {[llength $waiting]} {
+    error "eco: [llength $waiting] new cells have no placed neighbour"
+}
+
+# Then every new cell moves to the centre of all its pins' nets, new cells
+# included, a few times over, which draws each cone together.
+for {set pass 0} {$pass < 12} {incr pass} {
+    foreach inst $added {
+        set points {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            lappend points {*}[net_pin_centres $net [list $inst]]
+        }
+        set x 0
+        set y 0
+        foreach point $points {
+            incr x [lindex $point 0]
+            incr y [lindex $point 1]
+        }
+        $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+    }
+}
+
+# A new register that samples an input port stands beside the port's buffer,
+# with the new cells between them, since the port's budget leaves no time for
+# a wire across the die.
+foreach flop $new_flops {
+    set cone {}
+    set ports {}
+    set waiting [list [[$flop findITerm D] getNet]]
+    while {[llength $waiting]} {
+        set net [lindex $waiting 0]
+        set waiting [lrange $waiting 1 end]
+        foreach {name port} $port_nets {
+            if {$net eq $port} {
+                lappend ports $name
+            }
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && $inst in $added && $inst ni $cone && $inst ni $new_flops} {
+                lappend cone $inst
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend waiting [$input getNet]
+                    }
+                }
+            }
+        }
+    }
+    if {![llength $ports]} {
+        continue
+    }
+    set driver [net_driver [port_net [lindex $ports 0]]]
+    lassign [$driver getLocation] x y
+    foreach inst [concat $cone [list $flop]] {
+        $inst setLocation $x $y
+    }
+    puts "eco: [$flop getName] and [llength $cone] cells of its input beside the buffer of [lindex $ports 0]"
+}
+legalize_edits $before
+
+# CLOCK
+# The new registers and clock gates hang on the leaf net of the register tree
+# nearest each of them, while that leaf drives fewer than the tree's cluster
+# size and four more; the new gates' own nets are short enough to need no tree.
+set leaf_limit [expr {$clock_cluster_size + 4}]
+set leaves [clock_leaf_nets [[$block findBTerm clk] getNet]]
+set leaf_new_buffer 0
+foreach entry $clock_pins {
+    lassign $entry inst pin
+    lassign [inst_centre $inst] x y
+    set best ""
+    foreach net $leaves {
+        if {[llength [$net getITerms]] > $leaf_limit} {
+            continue
+        }
+        lassign [net_driver_centre $net] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no leaf of the tree can take [$inst getName]"
+    }
+    [$inst findITerm $pin] connect $best
+    puts [format "eco: %s/%s on leaf %s, %.1f um from its buffer, now %d pins" [$inst getName] $pin \
+        [$best getName] [ord::dbu_to_microns $best_distance] [llength [$best getITerms]]]
+}
+foreach register [dict get $patch registers] {
+    if {[dict get $register clock_gate]} {
+        set gate [find_inst [dict get $register name]]
+        set loads [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
+        [[$gate findITerm GCLK] getNet] setSigType CLOCK
+        puts "eco: clock gate [$gate getName] drives $loads registers"
+    }
+}
+
+# SCAN
+# The new flops join the chain whose top flop lies nearest their centre. They
+# go in behind that flop, ordered from it outwards and back, and the chain's
+# file is written again.
+set channel [open $release_dir/scan_chains.txt]
+set chains {}
+foreach line [split [string trim [read $channel]] \n] {
+    lappend chains [lrange $line 1 end]
+}
+close $channel
+set centre_x 0
+set centre_y 0
+foreach flop $new_flops {
+    lassign [inst_centre $flop] x y
+    incr centre_x $x
+    incr centre_y $y
+}
+set centre_x [expr {$centre_x / [llength $new_flops]}]
+set centre_y [expr {$centre_y / [llength $new_flops]}]
+set best ""
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    set stages [lindex $chains $index]
+    for {set position 0} {$position < [llength $stages] - 1} {incr position} {
+        set name [lindex $stages $position]
+        set next [lindex $stages [expr {$position + 1}]]
+        if {[string first : $name] >= 0 || [string first : $next] >= 0} {
+            continue
+        }
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {![string match SDF* [[[[ord::get_db_block] findInst $next] getMaster] getName]]} {
+            continue
+        }
+        lassign [inst_centre $inst] x y
+        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $index $position]
+        }
+    }
+}
+lassign $best distance chain_index position
+set stages [lindex $chains $chain_index]
+set head [$block findInst [lindex $stages $position]]
+set tail [$block findInst [lindex $stages [expr {$position + 1}]]]
+lassign [inst_centre $head] head_x head_y
+set entries {}
+foreach flop $new_flops {
+    lassign [inst_centre $flop] x y
+    lappend entries [list $flop [expr {abs($x - $head_x) + abs($y - $head_y)}]]
+}
+set order {}
+set out {}
+set back {}
+set index 0
+foreach entry [lsort -integer -index 1 $entries] {
+    if {$index % 2} {
+        set back [linsert $back 0 [lindex $entry 0]]
+    } else {
+        lappend out [lindex $entry 0]
+    }
+    incr index
+}
+set order [concat $out $back]
+set net [[$head findITerm QN] getNet]
+foreach flop $order {
+    [$flop findITerm SI] connect $net
+    set net [[$flop findITerm QN] getNet]
+}
+set tail_input [$tail findITerm SI]
+$tail_input disconnect
+$tail_input connect $net
+set stages [concat [lrange $stages 0 $position] [lmap flop $order {$flop getName}] \
+    [lrange $stages [expr {$position + 1}] end]]
+lset chains $chain_index $stages
+set channel [open $build_dir/scan_chains.txt w]
+set index 0
+foreach stages $chains {
+    puts $channel "$index [join $stages { }]"
+    incr index
+}
+close $channel
+puts [format "eco: %d new flops in chain %d behind %s, %.1f um from their centre" [llength $order] \
+    $chain_index [$head getName] [ord::dbu_to_microns $distance]]
+
+# LIST OF NEW CELLS
+set channel [open $build_dir/eco_cells.txt w]
+foreach inst $added {
+    puts $channel [$inst getName]
+}
+close $channel
+
+# ROUTE THE CHANGES
+legalize_edits $before
+estimate_parasitics -placement
+set drc_file $report_dir/7_1_change.drc.rpt
+set drc [route_edits $before $drc_file]
+puts "7_1_change: router violations $drc"
+save_stage 7_1_change
+extract_wires $build_dir/7_1_change.def $build_dir/7_1_change.spef
+constrain_on_wires $build_dir/7_1_change.spef
+corner_slacks 7_1_change
+report_stage 7_1_change
+post_status 7_1_change - $drc
