@@ -1,4 +1,5 @@
-.PHONY: equiv equiv-slice equiv-engine equiv-revb equiv-slice-revb equiv-engine-revb
+.PHONY: equiv equiv-slice equiv-engine equiv-revb equiv-slice-revb equiv-engine-revb \
+	equiv-eco equiv-engine-eco equiv-engine-revb-eco
 
 EQUIV := $(BUILD)/equiv
 EQUIV_THREADS ?= 3
@@ -13,8 +14,24 @@ EQUIV_NETLIST_gemv_engine ?= $(call equiv_netlist,gemv_engine)
 EQUIV_NETLIST_gemv_slice_revb ?= $(call equiv_netlist,gemv_slice_revb)
 EQUIV_NETLIST_gemv_engine_revb ?= $(call equiv_netlist,gemv_engine_revb)
 
+# An ECO level is proved on its final netlist alone.
+EQUIV_NETLIST_gemv_engine_eco ?= $(BUILD)/gemv_engine_eco/6_final.v
+EQUIV_NETLIST_gemv_engine_revb_eco ?= $(BUILD)/gemv_engine_revb_eco/6_final.v
+
 EQUIV_CLOCKS_gemv_slice := clk
 EQUIV_CLOCKS_gemv_engine := clk reg_clk
+
+# SOURCES
+# Each design is proved against its own sources under its top module. The ECO's
+# design is the patched copy that eco/design.json lists, still topped by
+# gemv_engine and built with the release top's settings. eco.mk is read after
+# this file, so the list comes from the design file here.
+EQUIV_TOP_gemv_slice := gemv_slice
+EQUIV_TOP_gemv_engine := gemv_engine
+EQUIV_TOP_gemv_engine_eco := gemv_engine
+EQUIV_SOURCES_gemv_slice = $(RTL_gemv_slice)
+EQUIV_SOURCES_gemv_engine = $(RTL_gemv_engine)
+EQUIV_SOURCES_gemv_engine_eco := $(call design_files,eco/design.json)
 
 # HINTS
 # The hints come from the flow's own synthesis where it wrote them. Otherwise the
@@ -22,19 +39,21 @@ EQUIV_CLOCKS_gemv_engine := clk reg_clk
 equiv_flow_hints = $(wildcard $(BUILD)/$(1)/hints/hints.lec)
 EQUIV_HINTS_gemv_slice ?= $(if $(call equiv_flow_hints,gemv_slice),$(BUILD)/gemv_slice/hints,$(EQUIV)/gemv_slice/synth/hints)
 EQUIV_HINTS_gemv_engine ?= $(if $(call equiv_flow_hints,gemv_engine),$(BUILD)/gemv_engine/hints,$(EQUIV)/gemv_engine/synth/hints)
+EQUIV_HINTS_gemv_engine_eco ?= $(if $(call equiv_flow_hints,gemv_engine_eco),$(BUILD)/gemv_engine_eco/hints,$(EQUIV)/gemv_engine_eco/synth/hints)
 
+# $(1) design, $(2) the level named after its top, whose settings it takes
 define equiv_rules
-$(EQUIV)/$(1)/synth/1_synth.v: export SYNTH_FILES = $$(abspath $$(RTL_$(1)))
-$(EQUIV)/$(1)/synth/1_synth.v: export SYNTH_SDC = $(CURDIR)/$$(SDC_$(1))
-$(EQUIV)/$(1)/synth/1_synth.v: export SYNTH_MACROS = $$(MACROS_$(1))
-$(EQUIV)/$(1)/synth/1_synth.v: export SYNTH_BLACKBOXES = $$(BLACKBOXES_$(1))
-$(EQUIV)/$(1)/synth/1_synth.v: export SYNTH_BLOCK_LEFS = $$(BLOCK_LEFS_$(1))
-$(EQUIV)/$(1)/synth/1_synth.v: export SYNTH_BLOCK_LIBS = $$(BLOCK_LIBS_$(1))
-$(EQUIV)/$(1)/synth/1_synth.v: export SYNTH_PARAMETERS = $$(PARAMETERS_$(1))
-$(EQUIV)/$(1)/synth/1_synth.v: $$(RTL_$(1)) $$(SDC_$(1)) $(SYNTH_SCRIPT) tools/equiv/synth_hints.tcl flow/lib/asap7.tcl \
-		$$(BLOCK_LEFS_$(1):$(CURDIR)/%=%) $$(BLOCK_LIBS_$(1):$(CURDIR)/%=%)
+$(EQUIV)/$(1)/synth/1_synth.v: export SYNTH_FILES = $$(abspath $$(EQUIV_SOURCES_$(1)))
+$(EQUIV)/$(1)/synth/1_synth.v: export SYNTH_SDC = $(CURDIR)/$$(SDC_$(2))
+$(EQUIV)/$(1)/synth/1_synth.v: export SYNTH_MACROS = $$(MACROS_$(2))
+$(EQUIV)/$(1)/synth/1_synth.v: export SYNTH_BLACKBOXES = $$(BLACKBOXES_$(2))
+$(EQUIV)/$(1)/synth/1_synth.v: export SYNTH_BLOCK_LEFS = $$(BLOCK_LEFS_$(2))
+$(EQUIV)/$(1)/synth/1_synth.v: export SYNTH_BLOCK_LIBS = $$(BLOCK_LIBS_$(2))
+$(EQUIV)/$(1)/synth/1_synth.v: export SYNTH_PARAMETERS = $$(PARAMETERS_$(2))
+$(EQUIV)/$(1)/synth/1_synth.v: $$(EQUIV_SOURCES_$(1)) $$(SDC_$(2)) $(SYNTH_SCRIPT) tools/equiv/synth_hints.tcl flow/lib/asap7.tcl \
+		$$(BLOCK_LEFS_$(2):$(CURDIR)/%=%) $$(BLOCK_LIBS_$(2):$(CURDIR)/%=%)
 	@mkdir -p $$(@D)/reports
-	SYNTH_TOP=$(1) SYNTH_NETLIST=$(CURDIR)/$$@ SYNTH_REPORTS=$(CURDIR)/$$(@D)/reports \
+	SYNTH_TOP=$(2) SYNTH_NETLIST=$(CURDIR)/$$@ SYNTH_REPORTS=$(CURDIR)/$$(@D)/reports \
 	SYNTH_THREADS=$(EQUIV_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	$(SYNTH) tools/equiv/synth_hints.tcl > $$(@D)/synth.log 2>&1 || { tail -30 $$(@D)/synth.log; exit 1; }
 
@@ -42,10 +61,10 @@ $(EQUIV)/$(1)/synth/hints/hints.lec: $(EQUIV)/$(1)/synth/1_synth.v
 
 $(EQUIV)/$(1)/libraries.txt: flow/lib/asap7.tcl tools/equiv/libraries.tcl
 	@mkdir -p $$(@D)
-	tclsh tools/equiv/libraries.tcl $$(MACROS_$(1)) > $$@
+	tclsh tools/equiv/libraries.tcl $$(MACROS_$(2)) > $$@
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+$(foreach design,$(LEVELS) gemv_engine_eco,$(eval $(call equiv_rules,$(design),$(EQUIV_TOP_$(design)))))
 
 # PROOFS
 # The slice stands alone. The top holds the slice as a box compared at its pins,
@@ -54,13 +73,14 @@ EQUIV_JOB_KEYS_gemv_engine := control_rule: off
 EQUIV_TIE_PINS_gemv_engine := gemv_slice.scan_in=16
 
 # $(1) level, $(2) target, $(3) design. Revision B's levels lay out revision A's
-# netlists, so their proofs take revision A's hints.
+# netlists, so their proofs take revision A's hints. The top's clocks, boxes and
+# keys come with its top module.
 define equiv_proof
 $(2): $$(EQUIV_HINTS_$(3))/hints.lec $(EQUIV)/$(3)/libraries.txt
-	EQUIV_TOP=$(3) EQUIV_NETLIST=$$(EQUIV_NETLIST_$(1)) EQUIV_HINTS=$$(EQUIV_HINTS_$(3)) \
-	EQUIV_LIBRARIES=$(EQUIV)/$(3)/libraries.txt EQUIV_SOURCES="$$(abspath $$(RTL_$(3)))" \
-	EQUIV_BLACKBOXES="$$(BLACKBOXES_$(3))" EQUIV_CLOCKS="$$(EQUIV_CLOCKS_$(3))" EQUIV_REMOVE_PORTS=scan_out \
-	EQUIV_TIE_PINS="$$(EQUIV_TIE_PINS_$(3))" EQUIV_JOB_KEYS="$$(EQUIV_JOB_KEYS_$(3))" \
+	EQUIV_TOP=$$(EQUIV_TOP_$(3)) EQUIV_NETLIST=$$(EQUIV_NETLIST_$(1)) EQUIV_HINTS=$$(EQUIV_HINTS_$(3)) \
+	EQUIV_LIBRARIES=$(EQUIV)/$(3)/libraries.txt EQUIV_SOURCES="$$(abspath $$(EQUIV_SOURCES_$(3)))" \
+	EQUIV_BLACKBOXES="$$(BLACKBOXES_$$(EQUIV_TOP_$(3)))" EQUIV_CLOCKS="$$(EQUIV_CLOCKS_$$(EQUIV_TOP_$(3)))" EQUIV_REMOVE_PORTS=scan_out \
+	EQUIV_TIE_PINS="$$(EQUIV_TIE_PINS_$$(EQUIV_TOP_$(3)))" EQUIV_JOB_KEYS="$$(EQUIV_JOB_KEYS_$$(EQUIV_TOP_$(3)))" \
 	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) EQUIV_WORK=$(EQUIV)/$(1)/proof \
 	$$(if $$(call equiv_flow_hints,$(3)),,EQUIV_SYNTH_NETLIST=$(EQUIV)/$(3)/synth/1_synth.v EQUIV_FLOW_SYNTH_NETLIST=$(BUILD)/$(3)/1_synth.v) \
 	tools/equiv.sh
@@ -70,6 +90,9 @@ $(eval $(call equiv_proof,gemv_slice,equiv-slice,gemv_slice))
 $(eval $(call equiv_proof,gemv_engine,equiv-engine,gemv_engine))
 $(eval $(call equiv_proof,gemv_slice_revb,equiv-slice-revb,gemv_slice))
 $(eval $(call equiv_proof,gemv_engine_revb,equiv-engine-revb,gemv_engine))
+$(eval $(call equiv_proof,gemv_engine_eco,equiv-engine-eco,gemv_engine_eco))
+$(eval $(call equiv_proof,gemv_engine_revb_eco,equiv-engine-revb-eco,gemv_engine_eco))
 
 equiv: equiv-slice equiv-engine
 equiv-revb: equiv-slice-revb equiv-engine-revb
+equiv-eco: equiv-engine-eco equiv-engine-revb-eco

@@ -250,8 +250,10 @@ def compare(revision_a, revision_b, moving_edge):
     for edge in EDGES:
         if edge != moving_edge and die_a[DIE_SIDE[edge]] != die_b[DIE_SIDE[edge]]:
             differences.append(("die", f"{edge} edge", die_a[DIE_SIDE[edge]], die_b[DIE_SIDE[edge]]))
-    shift = die_b[DIE_SIDE[moving_edge]] - die_a[DIE_SIDE[moving_edge]]
-    axis = 1 - AXIS_ALONG[moving_edge]
+    shift = 0
+    if moving_edge in EDGES:
+        shift = die_b[DIE_SIDE[moving_edge]] - die_a[DIE_SIDE[moving_edge]]
+        axis = 1 - AXIS_ALONG[moving_edge]
 
     # Pin set
     signals_a = {name for name, pin in pins_a.items() if not pin.supply}
@@ -292,7 +294,8 @@ def main():
         description="Compare the pins of two floorplan revisions, one of whose die edges has moved.")
     parser.add_argument("revision_a", help="DEF of revision A")
     parser.add_argument("revision_b", help="DEF of revision B")
-    parser.add_argument("--edge", choices=EDGES, default="east", help="die edge that moves (default east)")
+    parser.add_argument("--edge", choices=EDGES + ("none",), default="east",
+                        help="die edge that moves (default east), or none where both share one outline")
     arguments = parser.parse_args()
 
     try:
@@ -305,9 +308,12 @@ def main():
 
     supplies = sum(pin.supply for pin in revision_a[2].values())
     print(f"compare_pins: A {arguments.revision_a}, B {arguments.revision_b}")
-    microns = shift / revision_a[0]
-    print(f"compare_pins: {arguments.edge} edge moves by {shift} units ({microns:g} um), "
-          f"{supplies} supply pins not compared")
+    if arguments.edge == "none":
+        print(f"compare_pins: no edge moves, {supplies} supply pins not compared")
+    else:
+        microns = shift / revision_a[0]
+        print(f"compare_pins: {arguments.edge} edge moves by {shift} units ({microns:g} um), "
+              f"{supplies} supply pins not compared")
     for name, field, value_a, value_b in differences:
         print(f"DIFF {name} {field}: A {value_a}, B {value_b}")
     if differences:

@@ -11,7 +11,8 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SIMULATE = os.path.join(ROOT, "tools", "hooks", "simulate.sh")
-BENCH = os.path.join(ROOT, "tb", "gemv_engine_tb.sv")
+BENCH = os.path.join("tb", "gemv_engine_tb.sv")
+CASES = os.path.join("tests", "cases")
 POWER_SCRIPT = os.path.join(ROOT, "scripts", "idle_power.tcl")
 LIMIT_PERCENT = 15.0
 ANNOTATED_PERCENT = 99.0
@@ -46,9 +47,11 @@ class RunError(Exception):
     pass
 
 
-def start_simulation(work, file_list, run):
+def start_simulation(work, file_list, run, cases):
     log = open(os.path.join(work, f"{run}.log"), "w")
     command = [SIMULATE, "power_tb", file_list, f"+test={run}", f"+dump_file={os.path.join(work, run + '.vcd')}"]
+    if cases:
+        command.append(f"+cases={cases}")
     environment = dict(os.environ, SIM_THREADS="1")
     return subprocess.Popen(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT, env=environment)
 
@@ -139,12 +142,19 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--estimated", default="", help="levels whose parasitics are estimated from placement")
     parser.add_argument("--limit", type=float, default=LIMIT_PERCENT)
+    parser.add_argument("--sources", help="copy of the sources whose bench and cases to run, in place of the repository's")
     arguments = parser.parse_args()
 
     work = os.path.abspath(arguments.work)
     os.makedirs(work, exist_ok=True)
+    sources = os.path.abspath(arguments.sources) if arguments.sources else ROOT
+    bench = os.path.join(sources, BENCH)
+    cases = os.path.join(sources, CASES) if arguments.sources else None
+    if cases and not os.path.isdir(cases):
+        print(f"FAIL idle_power: {cases} does not exist")
+        return 1
     for path in (arguments.top_netlist, arguments.slice_netlist, arguments.top_spef, arguments.slice_spef,
-                 arguments.library):
+                 arguments.library, bench):
         if not os.path.isfile(path):
             print(f"FAIL idle_power: {path} does not exist")
             return 1
@@ -172,10 +182,10 @@ def main():
             output.write(f"-f {os.path.abspath(arguments.library)}\n")
             output.write(os.path.abspath(arguments.slice_netlist) + "\n")
             output.write(os.path.abspath(arguments.top_netlist) + "\n")
-            output.write(BENCH + "\n")
+            output.write(bench + "\n")
             output.write(os.path.join(work, "power_tb.sv") + "\n")
         runs = sorted({run for run, _, _ in WINDOWS.values()})
-        simulations = {run: start_simulation(work, file_list, run) for run in runs}
+        simulations = {run: start_simulation(work, file_list, run, cases) for run in runs}
         statuses = {run: process.wait() for run, process in simulations.items()}
         simulated = time.time()
         figures = {run: read_figures(work, run, statuses[run]) for run in runs}

@@ -9,7 +9,9 @@ import pya
 
 # make picture draws doc/LEVEL_placement.png with this script from the level's
 # final DEF. Text needs Qt's font database, which klayout -zz does not load, so
-# it runs in klayout -z with QT_QPA_PLATFORM=offscreen.
+# it runs in klayout -z with QT_QPA_PLATFORM=offscreen. PICTURE_MARKED may name
+# a file of instance names, one a line (an ECO's added cells), which are then
+# drawn in a colour of their own and ringed.
 
 # UNITS
 # Instance name pattern, legend name, what the unit does and its colour, in
@@ -50,16 +52,32 @@ UNITS = {
     ],
 }
 OTHER_COLOUR = "#c7c7c7"
+MARKED_COLOUR = "#00e5ff"
 
 # Clock buffers sit wherever their registers are, so they get no label on the
 # picture.
 UNLABELLED = {"clock tree"}
+
+# Marked cells closer than this many pixels on the picture share one ring.
+MARKED_REACH = 50
 
 # Nets wider than this (clock roots, scan enable, resets) would carry one
 # unit's name across the die, so the walk leaves them out.
 WALK_FANOUT = 64
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+# MARKED NAMES
+marked_file = os.environ.get("PICTURE_MARKED", "")
+marked_names = []
+if marked_file:
+    try:
+        with open(marked_file) as lines:
+            marked_names = [line.strip().replace("\\", "") for line in lines if line.strip()]
+    except OSError as error:
+        raise RuntimeError(f"cannot read the marked cells: {error}")
+    if not marked_names:
+        raise RuntimeError(f"{marked_file} names no instance")
 
 # READ LEF
 kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
@@ -191,6 +209,15 @@ with open(os.environ["PICTURE_DEF"]) as lines:
         elif section == "REGIONS" and keyword == "-":
             numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
             regions.append((words[1], numbers[:4]))
+
+# MARKED INSTANCES
+marked = []
+if marked_file:
+    unknown = sorted({name for name in marked_names if name not in index_of})
+    if unknown:
+        raise RuntimeError(f"{marked_file}: {len(unknown)} of its names are not in the DEF, "
+                           f"such as {', '.join(unknown[:3])}")
+    marked = sorted({index_of[name] for name in marked_names})
 
 if design not in UNITS:
     raise RuntimeError(f"no unit table for design {design}")
@@ -338,6 +365,8 @@ for unit, (_, name, description, colour) in enumerate(units):
         entries.append((name, description, f"{cells_in[unit]:,} cells", colour))
 if cells_in[None]:
     entries.append(("no unit", "repeaters and ties", f"{cells_in[None]:,} cells", OTHER_COLOUR))
+if marked:
+    entries.append(("ECO", "cells added, ringed", f"{len(marked):,} cells", MARKED_COLOUR))
 
 name_font = font(11, True)
 swatch = 11
@@ -481,6 +510,81 @@ painter.setPen(pen("#202020", 1, pya.Qt.DashLine))
 for name, (x0, y0, x1, y1) in regions:
     painter.drawRect(pya.QRectF(to_x(x0), to_y(y1), (x1 - x0) * scale, (y1 - y0) * scale))
 
+# RINGS
+# Marked cells within reach of each other on the picture share a ring, and
+# rings that would overlap are joined. The largest ring comes first.
+spots = []
+for number in marked:
+    x0, y0, x1, y1 = components[number].box
+    spots.append((to_x((x0 + x1) / 2), to_y((y0 + y1) / 2)))
+leader = list(range(len(spots)))
+
+
+def group_leader(index):
+    while leader[index] != index:
+        leader[index] = leader[leader[index]]
+        index = leader[index]
+    return index
+
+
+buckets = collections.defaultdict(list)
+for index, (x, y) in enumerate(spots):
+    buckets[(int(x // MARKED_REACH), int(y // MARKED_REACH))].append(index)
+for (column, row), members in buckets.items():
+    for index in members:
+        for other_column in (column - 1, column, column + 1):
+            for other_row in (row - 1, row, row + 1):
+                for other in buckets.get((other_column, other_row), []):
+                    if other < index and math.dist(spots[index], spots[other]) <= MARKED_REACH:
+                        leader[group_leader(index)] = group_leader(other)
+
+ring_padding = 7
+boxes = {}
+for index, number in enumerate(marked):
+    x0, y0, x1, y1 = components[number].box
+    group = group_leader(index)
+    left, top, right, bottom, members = boxes.get(group, (math.inf, math.inf, -math.inf, -math.inf, 0))
+    boxes[group] = (min(left, to_x(x0) - ring_padding), min(top, to_y(y1) - ring_padding),
+                    max(right, to_x(x1) + ring_padding), max(bottom, to_y(y0) + ring_padding), members + 1)
+rings = list(boxes.values())
+joined = True
+while joined:
+    joined = False
+    for first in range(len(rings)):
+        for second in range(first + 1, len(rings)):
+            one, other = rings[first], rings[second]
+            if one[0] <= other[2] and other[0] <= one[2] and one[1] <= other[3] and other[1] <= one[3]:
+                rings[first] = (min(one[0], other[0]), min(one[1], other[1]), max(one[2], other[2]),
+                                max(one[3], other[3]), one[4] + other[4])
+                del rings[second]
+                joined = True
+                break
+        if joined:
+            break
+rings.sort(key=lambda ring: -ring[4])
+
+if marked:
+    print(f"marked: {len(marked)} cells of {marked_file} in {len(rings)} rings")
+
+# MARKED CELLS
+# Each is drawn at least 3 pixels wide, since a cell is often less than a
+# pixel at this size. The ring is dark under light so that it shows on any
+# unit, and unit labels go on top.
+painter.setPen(pen("#000000", 0.6))
+painter.setBrush(pya.QBrush(pya.QColor(MARKED_COLOUR)))
+for number in marked:
+    x0, y0, x1, y1 = components[number].box
+    box_width = max(3.0, (x1 - x0) * scale)
+    box_height = max(3.0, (y1 - y0) * scale)
+    centre_x, centre_y = to_x((x0 + x1) / 2), to_y((y0 + y1) / 2)
+    painter.drawRect(pya.QRectF(centre_x - box_width / 2, centre_y - box_height / 2, box_width, box_height))
+
+painter.setBrush(pya.QBrush())
+for left, top, right, bottom, members in rings:
+    for colour, line_width in (("#000000", 4.5), (MARKED_COLOUR, 2.0)):
+        painter.setPen(pen(colour, line_width))
+        painter.drawRoundedRect(pya.QRectF(left, top, right - left, bottom - top), 5, 5)
+
 # UNIT LABELS
 # A unit is named where its label covers the most of its own cells, in a place
 # that no other label or macro takes. Small units choose first, since a large
@@ -496,6 +600,7 @@ for tag in sorted(tagged, key=lambda text: (text.split()[0], int(text.split()[1]
 
 taken = [(to_x(x0), to_y(y1), to_x(x1), to_y(y0)) for x0, y0, x1, y1 in
          (component.box for component in components if masters[component.master].block)]
+macro_count = len(taken)
 tag_font = font(10, True)
 step = 4
 columns = die_width // step + 1
@@ -536,6 +641,38 @@ for text, members, colour in sorted(groups, key=lambda group: len(group[1])):
             painter.setFont(tag_font)
             painter.drawText(pya.QRectF(left, top, box_width, box_height), centred, text)
             break
+
+# RING LABELS
+# Each beside its ring, inside the die and clear of the other labels; macros
+# may lie under it. A ring whose label finds no such place keeps no label, but
+# the largest always gets one.
+labels = taken[macro_count:]
+for left, top, right, bottom, members in rings:
+    text = f"ECO, {members} cell{'' if members == 1 else 's'}"
+    box_width = text_width(text, tag_font) + 8
+    box_height = 15
+    middle = (top + bottom - box_height) / 2
+    places = [(left, top - box_height - 3), (left, bottom + 3), (right + 3, middle), (left - box_width - 3, middle),
+              (right + 3, top), (right + 3, bottom - box_height), (left - box_width - 3, top)]
+    for label_left, label_top in places:
+        box = (label_left, label_top, label_left + box_width, label_top + box_height)
+        inside = (box[0] >= die_left and box[1] >= die_top and box[2] <= die_left + die_width
+                  and box[3] <= die_top + die_height)
+        if inside and all(box[2] < other[0] or box[0] > other[2] or box[3] < other[1] or box[1] > other[3]
+                          for other in labels):
+            break
+    else:
+        if members < rings[0][4]:
+            continue
+        label_left = min(max(places[0][0], die_left), die_left + die_width - box_width)
+        label_top = min(max(places[0][1], die_top), die_top + die_height - box_height)
+    labels.append((label_left, label_top, label_left + box_width, label_top + box_height))
+    painter.setPen(pen("#000000", 1.5))
+    painter.setBrush(pya.QBrush(pya.QColor(MARKED_COLOUR)))
+    painter.drawRect(pya.QRectF(label_left, label_top, box_width, box_height))
+    painter.setPen(pen("#000000", 1))
+    painter.setFont(tag_font)
+    painter.drawText(pya.QRectF(label_left, label_top, box_width, box_height), centred, text)
 
 # DIE
 painter.setBrush(pya.QBrush())
@@ -617,8 +754,11 @@ for side in sorted(sides):
 painter.setPen(pen("#000000", 1))
 painter.setFont(font(13, True))
 placed = sum(cells_in.values())
-painter.drawText(pya.QPointF(die_left, 17), f"{design} placement, {(die_x1 - die_x0) / units_per_micron:.1f} x "
-                 f"{(die_y1 - die_y0) / units_per_micron:.1f} um, {placed:,} standard cells")
+title = (f"{design} placement, {(die_x1 - die_x0) / units_per_micron:.1f} x "
+         f"{(die_y1 - die_y0) / units_per_micron:.1f} um, {placed:,} standard cells")
+if marked:
+    title += f", {len(marked):,} added by the ECO"
+painter.drawText(pya.QPointF(die_left, 17), title)
 
 # LEGEND
 for position, (name, description, amount, colour) in enumerate(entries):
