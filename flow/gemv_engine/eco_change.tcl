@@ -297,11 +297,11 @@ legalize_edits $before
 
 # CLOCK
 # The new registers and clock gates hang on the leaf net of the register tree
-# nearest each of them, while that leaf drives fewer than the tree's cluster
-# size and four more; the new gates' own nets are short enough to need no tree.
+# whose nearest sink lies nearest each of them, while that leaf drives fewer
+# than the tree's cluster size and four more. The new gates' own nets are
+# short enough to need no tree.
 set leaf_limit [expr {$clock_cluster_size + 4}]
 set leaves [clock_leaf_nets [[$block findBTerm clk] getNet]]
-set leaf_new_buffer 0
 foreach entry $clock_pins {
     lassign $entry inst pin
     lassign [inst_centre $inst] x y
@@ -310,18 +310,23 @@ foreach entry $clock_pins {
         if {[llength [$net getITerms]] > $leaf_limit} {
             continue
         }
-        lassign [net_driver_centre $net] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [iterm_centre $iterm] sink_x sink_y
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
         }
     }
     if {$best eq ""} {
         error "eco: no leaf of the tree can take [$inst getName]"
     }
     [$inst findITerm $pin] connect $best
-    puts [format "eco: %s/%s on leaf %s, %.1f um from its buffer, now %d pins" [$inst getName] $pin \
+    puts [format "eco: %s/%s on leaf %s, %.1f um from its nearest sink, now %d pins" [$inst getName] $pin \
         [$best getName] [ord::dbu_to_microns $best_distance] [llength [$best getITerms]]]
 }
 foreach register [dict get $patch registers] {
@@ -334,25 +339,17 @@ foreach register [dict get $patch registers] {
 }
 
 # SCAN
-# The new flops join the chain whose top flop lies nearest their centre. They
-# go in behind that flop, ordered from it outwards and back, and the chain's
-# file is written again.
+# Each new flop joins the chain at the link between two top flops that lies
+# nearest it, and the flops that share a link go in behind its first flop,
+# ordered from it outwards and back. The chains' file is written again.
 set channel [open $release_dir/scan_chains.txt]
 set chains {}
 foreach line [split [string trim [read $channel]] \n] {
     lappend chains [lrange $line 1 end]
 }
 close $channel
-set centre_x 0
-set centre_y 0
-foreach flop $new_flops {
-    lassign [inst_centre $flop] x y
-    incr centre_x $x
-    incr centre_y $y
-}
-set centre_x [expr {$centre_x / [llength $new_flops]}]
-set centre_y [expr {$centre_y / [llength $new_flops]}]
-set best ""
+
+set links {}
 for {set index 0} {$index < [llength $chains]} {incr index} {
     set stages [lindex $chains $index]
     for {set position 0} {$position < [llength $stages] - 1} {incr position} {
@@ -361,54 +358,64 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
         if {[string first : $name] >= 0 || [string first : $next] >= 0} {
             continue
         }
-        set inst [[ord::get_db_block] findInst $name]
-        if {$inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+        set head [$block findInst $name]
+        set tail [$block findInst $next]
+        if {$head eq "NULL" || $tail eq "NULL" || ![string match SDF* [[$head getMaster] getName]] ||
+            ![string match SDF* [[$tail getMaster] getName]]} {
             continue
         }
-        if {![string match SDF* [[[[ord::get_db_block] findInst $next] getMaster] getName]]} {
-            continue
-        }
-        lassign [inst_centre $inst] x y
-        set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $index $position]
-        }
+        lappend links [list $index $position {*}[inst_centre $head]]
     }
 }
-lassign $best distance chain_index position
-set stages [lindex $chains $chain_index]
-set head [$block findInst [lindex $stages $position]]
-set tail [$block findInst [lindex $stages [expr {$position + 1}]]]
-lassign [inst_centre $head] head_x head_y
-set entries {}
+
+set groups {}
 foreach flop $new_flops {
     lassign [inst_centre $flop] x y
-    lappend entries [list $flop [expr {abs($x - $head_x) + abs($y - $head_y)}]]
-}
-set order {}
-set out {}
-set back {}
-set index 0
-foreach entry [lsort -integer -index 1 $entries] {
-    if {$index % 2} {
-        set back [linsert $back 0 [lindex $entry 0]]
-    } else {
-        lappend out [lindex $entry 0]
+    set best ""
+    foreach link $links {
+        lassign $link index position head_x head_y
+        set distance [expr {abs($x - $head_x) + abs($y - $head_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [list $index $position]
+            set best_distance $distance
+        }
     }
-    incr index
+    dict lappend groups $best [list $flop $best_distance]
 }
-set order [concat $out $back]
-set net [[$head findITerm QN] getNet]
-foreach flop $order {
-    [$flop findITerm SI] connect $net
-    set net [[$flop findITerm QN] getNet]
+
+# Links later in a chain go first, so that the positions of earlier ones hold.
+foreach key [lsort -decreasing -command {apply {{a b} {
+        set by_chain [expr {[lindex $a 0] - [lindex $b 0]}]
+        expr {$by_chain ? $by_chain : [lindex $a 1] - [lindex $b 1]}}}} [dict keys $groups]] {
+    lassign $key chain_index position
+    set stages [lindex $chains $chain_index]
+    set head [$block findInst [lindex $stages $position]]
+    set tail [$block findInst [lindex $stages [expr {$position + 1}]]]
+    set out {}
+    set back {}
+    set count 0
+    foreach entry [lsort -integer -index 1 [dict get $groups $key]] {
+        if {$count % 2} {
+            set back [linsert $back 0 [lindex $entry 0]]
+        } else {
+            lappend out [lindex $entry 0]
+        }
+        incr count
+    }
+    set order [concat $out $back]
+    set net [[$head findITerm QN] getNet]
+    foreach flop $order {
+        [$flop findITerm SI] connect $net
+        set net [[$flop findITerm QN] getNet]
+    }
+    set tail_input [$tail findITerm SI]
+    $tail_input disconnect
+    $tail_input connect $net
+    lset chains $chain_index [concat [lrange $stages 0 $position] [lmap flop $order {$flop getName}] \
+        [lrange $stages [expr {$position + 1}] end]]
+    puts "eco: [llength $order] new flops in chain $chain_index behind [$head getName]"
 }
-set tail_input [$tail findITerm SI]
-$tail_input disconnect
-$tail_input connect $net
-set stages [concat [lrange $stages 0 $position] [lmap flop $order {$flop getName}] \
-    [lrange $stages [expr {$position + 1}] end]]
-lset chains $chain_index $stages
+
 set channel [open $build_dir/scan_chains.txt w]
 set index 0
 foreach stages $chains {
@@ -416,8 +423,6 @@ foreach stages $chains {
     incr index
 }
 close $channel
-puts [format "eco: %d new flops in chain %d behind %s, %.1f um from their centre" [llength $order] \
-    $chain_index [$head getName] [ord::dbu_to_microns $distance]]
 
 # LIST OF NEW CELLS
 set channel [open $build_dir/eco_cells.txt w]

@@ -34,4 +34,4 @@ constrain_on_wires $build_dir/6_final.spef
 report_utilization 6_final
 report_stage 6_final
 file rename -force $build_dir/6_final.odb.part $build_dir/6_final.odb
-post_status 6_final [route_overflow 5_route] $drc
+post_status 6_final [route_overflow 7_2_repair] $drc

@@ -31,6 +31,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 set before [cell_snapshot]
 global_route -start_incremental
 
+# DESIGN RULES
+# New loads on start nets can break the slew limit where a small start cell
+# drives them; the nets get buffers, since their drivers stay as they are.
+repair_design
+
 # SETUP AND HOLD
 # Setup keeps the margin of the routed top's own ECO rounds. Hold is repaired
 # with a margin just under zero, since any margin of zero or more pads every
