@@ -256,9 +256,36 @@ for {set pass 0} {$pass < 12} {incr pass} {
     }
 }
 
-# A new register that samples an input port stands beside the port's buffer,
-# with the new cells between them, since the port's budget leaves no time for
-# a wire across the die.
+# A new register that samples an input port stands with its input cells beside
+# the register nearest the port's buffer on a leaf of the register tree that
+# has room, since the port's budget leaves no time for a wire across the die
+# and the register must be clocked near the tree's mean. The ports' own
+# registers sit behind clock gates, whose leaves can't clock it.
+set leaf_limit [expr {$clock_cluster_size + 4}]
+set leaves {}
+foreach net [clock_leaf_nets [[$block findBTerm clk] getNet]] {
+    if {[llength [$net getITerms]] <= $leaf_limit} {
+        lappend leaves $net
+    }
+}
+
+proc nearest_leaf_sink {x y} {
+    global leaves
+    set best ""
+    foreach net $leaves {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [iterm_centre $iterm] sink_x sink_y
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 1]} {
+                set best [list $net $distance [$iterm getInst]]
+            }
+        }
+    }
+    return $best
+}
 foreach flop $new_flops {
     set cone {}
     set ports {}
@@ -287,11 +314,14 @@ foreach flop $new_flops {
         continue
     }
     set driver [net_driver [port_net [lindex $ports 0]]]
-    lassign [$driver getLocation] x y
+    lassign [inst_centre $driver] x y
+    lassign [nearest_leaf_sink $x $y] net distance neighbour
+    lassign [$neighbour getLocation] x y
     foreach inst [concat $cone [list $flop]] {
         $inst setLocation $x $y
     }
-    puts "eco: [$flop getName] and [llength $cone] cells of its input beside the buffer of [lindex $ports 0]"
+    puts [format "eco: %s and %d cells of its input beside %s, %.1f um from the buffer of %s" [$flop getName] \
+        [llength $cone] [$neighbour getName] [ord::dbu_to_microns $distance] [lindex $ports 0]]
 }
 legalize_edits $before
 
@@ -300,32 +330,17 @@ legalize_edits $before
 # whose nearest sink lies nearest each of them, while that leaf drives fewer
 # than the tree's cluster size and four more. The new gates' own nets are
 # short enough to need no tree.
-set leaf_limit [expr {$clock_cluster_size + 4}]
-set leaves [clock_leaf_nets [[$block findBTerm clk] getNet]]
 foreach entry $clock_pins {
     lassign $entry inst pin
     lassign [inst_centre $inst] x y
-    set best ""
-    foreach net $leaves {
-        if {[llength [$net getITerms]] > $leaf_limit} {
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            lassign [iterm_centre $iterm] sink_x sink_y
-            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
-        }
-    }
+    lassign [nearest_leaf_sink $x $y] best best_distance
     if {$best eq ""} {
         error "eco: no leaf of the tree can take [$inst getName]"
     }
     [$inst findITerm $pin] connect $best
+    if {[llength [$best getITerms]] > $leaf_limit} {
+        set leaves [lsearch -all -inline -not -exact $leaves $best]
+    }
     puts [format "eco: %s/%s on leaf %s, %.1f um from its nearest sink, now %d pins" [$inst getName] $pin \
         [$best getName] [ord::dbu_to_microns $best_distance] [llength [$best getITerms]]]
 }
