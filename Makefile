@@ -291,6 +291,7 @@ signoff:
 	@$(call signoff_step,views_revision_a,$(MAKE) handoff REVISION=A)
 	@$(call signoff_step,views_revision_b,$(MAKE) handoff REVISION=B)
 	@$(call signoff_step,build_eco,$(MAKE) eco-layout)
+	@$(call signoff_step,views_eco,$(MAKE) handoff-eco)
 	@for level in $(SIGNOFF_LEVELS); do \
 	  $(call signoff_step,signoff_$$level,signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level); \
 	  grep -h "^SIGNOFF " $(BUILD)/signoff/signoff_$$level.log | tail -1 | sed "s/^/$$level: /" | tee -a $(SIGNOFF_SUMMARY); \

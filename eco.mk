@@ -134,3 +134,12 @@ eco-layout: eco-layout-a eco-layout-b
 .PHONY: eco-frozen
 eco-frozen: $(foreach level,$(ECO_LEVELS),$(BUILD)/$(level)/eco_patch.json)
 	for level in $(ECO_LEVELS); do cp $(BUILD)/$$level/frozen.toml signoff/$$level.frozen.toml || exit 1; done
+
+# HAND-OFF VIEWS OF THE CHANGED TOPS
+# The same files as make handoff, from each revision's ECO top and its slice
+.PHONY: handoff-eco
+$(eval $(call handoff_rules,A with STREAM_WAIT,gemv_slice,gemv_engine_eco,$(BUILD)/handoff/revision_a_eco,$(BUILD)/handoff/work/revision_a_eco))
+$(eval $(call handoff_rules,B with STREAM_WAIT,gemv_slice_revb,gemv_engine_revb_eco,$(BUILD)/handoff/revision_b_eco,$(BUILD)/handoff/work/revision_b_eco))
+
+handoff-eco: $(BUILD)/handoff/revision_a_eco/MANIFEST.txt $(BUILD)/handoff/revision_b_eco/MANIFEST.txt
+	@cat $^
