@@ -11,10 +11,18 @@ gemv_engine*, and the derivation of the sizes and budgets below is in
 Views
 -----
 
-``make handoff REVISION=A`` collects the views of revision A from its routed
-layouts into ``build/handoff/revision_a/``, and ``REVISION=B`` does the same
-for revision B in ``build/handoff/revision_b/``. Both folders hold the same
-files:
+Release 1.2 adds register 9, STREAM_WAIT, as a change made on the routed
+tops of release 1.1 (doc/eco_plan.rst). Its tops are the levels
+``gemv_engine_eco`` (revision A) and ``gemv_engine_revb_eco`` (revision B),
+with release 1.1's slices unchanged. They keep release 1.1's outline, pins,
+pin order and every placed cell, so a floorplan or pin map made for release
+1.1 holds for release 1.2. ``make handoff-eco`` collects their views into
+``build/handoff/revision_a_eco/`` and ``build/handoff/revision_b_eco/``.
+
+``make handoff REVISION=A`` collects the views of revision A of release 1.1
+from its routed layouts into ``build/handoff/revision_a/``, and
+``REVISION=B`` does the same for revision B in ``build/handoff/revision_b/``.
+All four folders hold the same files:
 
 =========================  ==================================================  ==================
 File                       Content                                             Corner
@@ -117,6 +125,10 @@ Revision  SS          TT          FF          spread by corner
 A         565 ps      436 ps      364 ps      22 to 31 ps
 B         538 ps      412 ps      342 ps      29 to 50 ps
 ========  ==========  ==========  ==========  ====================
+
+The ECO tops of release 1.2 read the same means to within 0.4 ps
+(565.4, 436.5 and 364.2 ps in A, 537.7, 411.9 and 341.8 ps in B), since the
+change adds 38 registers to leaves of the same tree.
 
 The slices' registers are clocked with them: in the flat design their means
 lie 8 ps before to 7 ps after the top's at SS in revision A, and 7 ps before
