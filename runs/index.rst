@@ -946,3 +946,80 @@ this file give the paths, causes and fixes.
      -
      -
      - signoff_6.rst
+   * - E1-E4
+     - gemv_engine_eco
+     - RTL trials of the late change through the change stage: -256, -250, -280 and -257 ps before repair
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_1.rst
+   * - ECO-A
+     - gemv_engine_eco
+     - ECO on release 1.1's routed top at 6c17978: 307 cells added, 108 removed, 0 moved (extracted)
+     - +24.1
+     - 0
+     - +1.3
+     - 2,188
+     - 0
+     - 0
+     -
+     - eco_1.rst
+   * - ECO-B
+     - gemv_engine_revb_eco
+     - ECO on release 1.1's routed top at 6c17978: 288 cells added, 121 removed, 0 moved (extracted)
+     - +18.5
+     - 0
+     - +1.2
+     - 1,983
+     - 0
+     - 0
+     -
+     - eco_1.rst
+   * - ME1
+     - gemv_engine_eco
+     - sign-off, SIGNOFF PASS, --record
+     - +23.6
+     - 0
+     - +1.3
+     -
+     -
+     - 0
+     -
+     - eco_1.rst
+   * - ME2
+     - gemv_engine_revb_eco
+     - sign-off, SIGNOFF PASS, --record
+     - +16.8
+     - 0
+     - +1.2
+     -
+     -
+     - 0
+     -
+     - eco_1.rst
+   * - MEC
+     - both ECO tops
+     - project checks, equivalence and pins on the ECO tops: all pass but the listed floorplan row
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_1.rst
+   * - CI8
+     - all
+     - CI on a clean clone of 6c17978: 75 passed, 0 failed, 41.5 min beside ME2
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_1.rst
