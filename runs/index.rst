@@ -963,7 +963,7 @@ this file give the paths, causes and fixes.
      - +24.1
      - 0
      - +1.3
-     - 2,188
+     - 2,180
      - 0
      - 0
      -
@@ -974,7 +974,7 @@ this file give the paths, causes and fixes.
      - +18.5
      - 0
      - +1.2
-     - 1,983
+     - 1,976
      - 0
      - 0
      -
