@@ -355,7 +355,7 @@ completes normally, reads zero and has no effect.
      - R
      - 0
      - cycles of the job in which BUSY is 1 and no weight beat is offered
-       (added by the late change of release 1.2)
+       (added by the ECO of release 1.2)
 
 STATUS
 ~~~~~~
