@@ -87,8 +87,7 @@ $(BUILD)/$(1)/eco_patch.json: $(BUILD)/$(2)/6_final.odb $(BUILD)/$(1)/1_synth.v 
 	@test -n "$(ECO_LIBERTY)" || { echo "eco: no Liberty files"; exit 1; }
 	python3 flow/lib/eco_patch.py --routed $(BUILD)/$(2)/6_final.logic.v --changed $(BUILD)/$(1)/1_synth.v \
 	  --liberty $(ECO_LIBERTY) --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $$(BLOCK_LEFS_$(2)) \
-	  --patch $$@ --frozen $(BUILD)/$(1)/frozen.toml --start $(BUILD)/$(2)/6_final.def \
-	  > $(BUILD)/$(1)/logs/eco_patch.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/eco_patch.log; exit 1; }
+	  --patch $$@ > $(BUILD)/$(1)/logs/eco_patch.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/eco_patch.log; exit 1; }
 	@grep -v 'now from' $(BUILD)/$(1)/logs/eco_patch.log
 
 $(BUILD)/$(1)/7_1_change.stamp: $(BUILD)/$(2)/6_final.odb $(BUILD)/$(1)/eco_patch.json $(BUILD)/$(1)/flow.sdc \
@@ -128,12 +127,6 @@ $(eval $(call eco_level,gemv_engine_revb_eco,gemv_engine_revb,B,gemv_slice_revb)
 eco-layout-a: $(BUILD)/gemv_engine_eco/6_final.odb $(BUILD)/gemv_engine_eco/6_final.gds
 eco-layout-b: $(BUILD)/gemv_engine_revb_eco/6_final.odb $(BUILD)/gemv_engine_revb_eco/6_final.gds
 eco-layout: eco-layout-a eco-layout-b
-
-# The [frozen] table of each ECO level lists the removed gates, so the patch
-# step writes it, and sign-off compares the committed copy with the built one.
-.PHONY: eco-frozen
-eco-frozen: $(foreach level,$(ECO_LEVELS),$(BUILD)/$(level)/eco_patch.json)
-	for level in $(ECO_LEVELS); do cp $(BUILD)/$$level/frozen.toml signoff/$$level.frozen.toml || exit 1; done
 
 # HAND-OFF VIEWS OF THE CHANGED TOPS
 # The same files as make handoff, from each revision's ECO top and its slice

@@ -1,7 +1,7 @@
 # Revision A's top with the late functional change (register 9, STREAM_WAIT),
 # made as an ECO on the routed top of release 1.1. The slices are release
 # 1.1's, as they are. doc/eco_plan.rst sets the ECO's targets.
-include = ["signoff/gemv_engine_eco.limits.toml", "signoff/gemv_engine_eco.frozen.toml"]
+include = "signoff/gemv_engine_eco.limits.toml"
 design = "eco/design.json"
 
 [files]
@@ -10,12 +10,13 @@ def = "build/gemv_engine_eco/6_final.def"
 gds = "build/gemv_engine_eco/6_final.gds"
 
 
-# CHANGE
-# The [frozen] table is in signoff/gemv_engine_eco.frozen.toml, which the patch step
-# writes; the committed copy must equal the one just built.
-[[rebuilt]]
-built = "build/gemv_engine_eco/frozen.toml"
-committed = "signoff/gemv_engine_eco.frozen.toml"
+# FROZEN FROM RELEASE 1.1
+# The change starts from the signed-off routed top, whose DEF the release's flow
+# rebuilds byte for byte.
+[frozen]
+start = "build/gemv_engine/6_final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "a late functional change on the signed-off layout: pins, their order, the outline and every start cell's place stay, and no start cell goes. The clock tree is not kept because it gains the new registers and clock gates as sinks, the netlist and logic because the function changes, and the base layers because new cells and wires are added"
 
 # Targets of doc/eco_plan.rst
 [[goal]]
@@ -28,7 +29,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 130
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"

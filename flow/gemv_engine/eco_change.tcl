@@ -159,29 +159,15 @@ foreach item [dict get $patch reconnections] {
 }
 
 # ROUTED CELLS LEFT WITHOUT LOADS
-set outputs {}
-foreach name [dict get $patch removed] {
-    set inst [find_inst $name]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend outputs [$iterm getNet]
-        }
-    }
-    odb::dbInst_destroy $inst
-}
-foreach net $outputs {
-    if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
-        error "eco: [$net getName] still has loads once its driver is removed"
-    }
-    odb::dbNet_destroy $net
-}
-set removed [llength [dict get $patch removed]]
+# The gates of the old read multiplexer that the new one replaces stay where
+# they are, since no start cell may move or go; they drive nothing now.
+set unloaded [llength [dict get $patch unloaded]]
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
         odb::dbNet_destroy $net
     }
 }
-puts "eco: [llength $added] cells added, $removed removed"
+puts "eco: [llength $added] cells added, $unloaded start gates left without loads"
 
 # PLACES
 # Each new cell starts at the centre of the placed pins on its nets, and cells
