@@ -19,7 +19,8 @@ Method
   and every register input or clock-gate enable whose values differ, or whose
   cone now reads a new register, is an end of the change. The cones of those
   ends are copied from the new netlist and stop at every net that the routed
-  top already has. Routed gates that then drive nothing are removed.
+  top already has. Routed gates that then drive nothing stay where they
+  are, since no start cell may move or go.
   Registers are matched by name without synthesis's type suffix, and the
   inferred clock gates by the registers that they clock, since synthesis
   numbers them in order.
@@ -39,10 +40,8 @@ Targets
 -------
 
 The counts come from the patch (38 new registers, 4 clock gates and about
-230 new gates in both revisions, 108 gates removed in revision A and 121 in
-revision B, whose routed netlist buffers the old multiplexer differently) and
-from trial runs of both stages, which added up to 307 cells and routed up to
-1,260 nets again in revision A. Each is a
+230 new gates in both revisions) and from trial runs of both stages, which
+added up to 307 cells and routed up to 1,300 nets again in revision A. Each is a
 ``[[goal]]`` of signoff/gemv_engine_eco.toml and
 signoff/gemv_engine_revb_eco.toml.
 
@@ -59,8 +58,9 @@ signoff/gemv_engine_revb_eco.toml.
      - 0
      - no start cell moves
    * - cells_removed
-     - at most 130
-     - only the gates that the new read multiplexer replaces
+     - 0
+     - the old multiplexer's gates stay, without loads (108 in A, 121 in B,
+       whose routed netlist buffers it differently)
    * - nets_rerouted
      - at most 1,500
      - the patch's nets and the neighbours that the router moves
@@ -69,9 +69,7 @@ Frozen items
 ------------
 
 Each ECO level's ``[frozen]`` table starts at its release top's DEF and keeps
-pins, pin order, outline and placement. The placement item lists the removed
-gates as exceptions, in a file that the patch step writes
-(signoff/LEVEL.frozen.toml). The clock tree, the netlist and the logic are
-not kept, because the tree gains the new registers and clock gates as sinks
-and the function changes. The base layers are not kept, because new cells
+pins, pin order, outline and placement, with no exception. The clock tree,
+the netlist and the logic are not kept, because the tree gains the new
+registers and clock gates as sinks and the function changes. The base layers are not kept, because new cells
 take free sites and new wires run on every layer.

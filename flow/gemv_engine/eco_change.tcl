@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/lib/eco.tcl
 source $::env(FLOW_DIR)/gemv_engine/setup.tcl
+source $::env(FLOW_DIR)/gemv_engine/eco_route.tcl
 
 # The late change on the signed-off top: the functional patch that
 # flow/lib/eco_patch.py found between the routed netlist and the synthesis of
@@ -436,7 +437,7 @@ close $channel
 legalize_edits $before
 estimate_parasitics -placement
 set drc_file $report_dir/7_1_change.drc.rpt
-set drc [route_edits $before $drc_file]
+set drc [route_fixed $before $drc_file]
 puts "7_1_change: router violations $drc"
 save_stage 7_1_change
 extract_wires $build_dir/7_1_change.def $build_dir/7_1_change.spef

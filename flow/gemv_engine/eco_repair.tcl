@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/lib/common.tcl
 source $::env(FLOW_DIR)/lib/eco.tcl
 source $::env(FLOW_DIR)/gemv_engine/setup.tcl
+source $::env(FLOW_DIR)/gemv_engine/eco_route.tcl
 
 # The change's own paths on its extracted wires. Every start cell is
 # dont_touch, so that repairs size and buffer only the new logic and no start
@@ -21,10 +22,12 @@ foreach name [split [string trim [read $channel]] \n] {
 }
 close $channel
 set start_cells {}
+set start_places {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![dict exists $added [$inst getName]]} {
         $inst setDoNotTouch 1
         dict set start_cells [$inst getName] 1
+        dict set start_places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
 }
 
@@ -45,11 +48,32 @@ repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 pad_hold_ends 1.0 $eco_setup_margin
 
+# START CELLS BACK IN PLACE
+# The resizer can still shift a start cell while it buffers the cell's net, so
+# every start cell gets its master and place back before legalization.
+set restored 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_places $name]} {
+        continue
+    }
+    lassign [dict get $start_places $name] master location orient
+    if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        incr restored
+    }
+}
+puts "eco: $restored start cells put back in place"
+
 # LEGALIZE AND ROUTE
 # Every cell that a repair added goes on the list of new cells.
 legalize_edits $before
 set drc_file $report_dir/7_2_repair.drc.rpt
-set drc [route_edits $before $drc_file]
+set drc [route_fixed $before $drc_file]
 puts "7_2_repair: router violations $drc"
 set channel [open $build_dir/eco_cells.txt w]
 foreach inst [[ord::get_db_block] getInsts] {
