@@ -76,8 +76,14 @@ revision A, because any margin of zero or more pads every end that holds
 narrowly. It now repairs at -0.5 ps and pads the few ends under 1 ps with one
 buffer each, as the release's own ECO rounds do.
 
-The final ECO: runs ECO-A and ECO-B
------------------------------------
+First ECO, with the dead gates removed: runs ECO-A and ECO-B
+------------------------------------------------------------
+
+This ECO removed the routed gates that the change left without loads. Both
+levels signed off (ME1, ME2 below), but a removed gate is a start cell that
+goes, which the placement item of the ``[frozen]`` table only passed with
+the 108 and 121 gates listed as exceptions. The final ECO (ECO-A2 and
+ECO-B2, at the end of this record) leaves them in place instead.
 
 ``make eco-layout THREADS=8`` at commit ``6c17978`` built both ECO tops in
 10 minutes. The patch is the same in both revisions, since they share one
@@ -157,8 +163,8 @@ stage pads to, on the new scan links. The change stage left the new paths at
 cell dont_touch, inserted 17 buffers for slew on 13 nets, resized 13 new
 cells and added 32 hold buffers in A (16, 14 and 17 in B).
 
-ME1 and ME2: sign-off of the ECO levels
----------------------------------------
+ME1 and ME2: sign-off of the first ECO levels
+---------------------------------------------
 
 ``signoff run signoff/LEVEL.toml -j 12 --record`` on the layouts above, with
 release 1.1's slice runs (MS3, the same GDS byte for byte) beside them. ME1
@@ -200,8 +206,8 @@ The mutants' four survivors are release 1.1's (``gemv_slice.sv:308``,
 ``chunk_fetch.sv:173``); the one mutant drawn in the changed register file
 is caught.
 
-Project checks on the ECO tops: run MEC
----------------------------------------
+Project checks on the first ECO tops: run MEC
+---------------------------------------------
 
 ``make checks-eco``, ``make equiv-eco`` and ``make check-pins-eco`` at
 ``6c17978``:
@@ -270,12 +276,9 @@ Weaknesses, listed and not mended:
   (four 24-cycle pauses gave 63.28), so the workload pauses only before its
   first beat and after its last.
 
-Not done: the whole ``make signoff`` with the ECO levels was not run on a
-clean checkout; the release levels' runs are MS3's, the ECO levels' are ME1
-and ME2 on the same build, and CI8 rebuilt everything from a clean clone.
 
-CI8: a clean clone
-------------------
+CI8: a clean clone of the first ECO
+-----------------------------------
 
 ``.ci/run`` on a clean clone of ``6c17978`` beside the project's shared
 folder, with an empty HOME and 8 threads: 75 passed, 0 failed, in 41.5
@@ -283,3 +286,157 @@ minutes, while ME2 ran beside it with 12 cores. Its build rebuilt both
 revisions and both ECO tops to the same ``6_final.def`` and ``6_final.v`` as
 the layouts of ME1 and ME2, byte for byte (md5 of the ECO netlists
 ``e4b7fe43...`` in A and ``13a33a2a...`` in B).
+
+The final ECO: no start cell removed (ECO-A2, ECO-B2)
+-----------------------------------------------------
+
+Commit ``a66bdac`` leaves the routed gates that the change leaves without
+loads in place (108 in A, 121 in B), so that placement is kept whole with no
+exception. The first build of it (``a66bdac``) failed sign-off's frozen
+check on one start cell of A, ``_30227_``, an INVx1 that drives 31 new gates
+and that the resizer shifted one site while it buffered that net, although
+the cell was dont_touch; detailed placement moved nothing. Commit
+``da22331`` puts every start cell's master and place back after the repairs
+(one cell in A, none in B) and holds the start cells FIRM while the router
+runs. Both ECO tops were built at ``da22331`` (B twice, to the same DEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ME3, ME4)
+     - Target
+     - Revision A
+     - Revision B
+   * - cells_added
+     - at most 400
+     - 303
+     - 294
+   * - cells_removed
+     - 0
+     - 0
+     - 0
+   * - cells_moved, cells_resized
+     - 0
+     - 0, 0
+     - 0, 0
+   * - nets_rerouted
+     - at most 1,500
+     - 1,200
+     - 1,091
+   * - start gates left without loads
+     -
+     - 108
+     - 121
+
+Slack of the functional mode in ps, before (MS3) and after (ME3, ME4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - A setup before / after
+     - A hold before / after
+     - B setup before / after
+     - B hold before / after
+   * - SS
+     - +25.6 / +24.0
+     - +3.1 / +4.5
+     - +17.6 / +17.4
+     - +27.4 / +3.1
+   * - TT
+     - +118.2 / +106.2
+     - +3.5 / +4.2
+     - +107.8 / +106.9
+     - +13.3 / +6.3
+   * - FF
+     - +164.1 / +148.7
+     - +3.7 / +0.9
+     - +156.4 / +156.2
+     - +3.8 / +2.3
+
+Shift mode's setup is within 0.7 ps of MS3's and its hold reads as the
+functional mode's. A's FF hold of 0.9 ps is a new scan link's, which the
+repair stage leaves above its -0.5 ps margin and under its 1 ps floor after
+the last routing; it passes.
+
+ME3 and ME4: sign-off of the final ECO levels
+---------------------------------------------
+
+``signoff run signoff/LEVEL.toml -j 12 --record`` at ``da22331``, with the
+slices' MS3 runs beside them::
+
+    SIGNOFF PASS gemv_engine_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS gemv_engine_revb_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Excerpts::
+
+    ME3  PASS  frozen       4 of 4 items passed
+             placement 0 changes; pins, pin_order, outline 0 changes
+    ME3  goals: cells_added 303 (at most 400), cells_moved 0 (at most 0),
+                cells_removed 0 (at most 0), nets_rerouted 1200 (at most 1500)
+    ME3  ir: drop/VDD 0.62957 % (at most 1), 4.41 mV at u_slice2 (15.166, 74.972)
+    ME3  figures: power_mw=345.75 setup_slack_ns=0.024007 hold_slack_ns=0.000943
+    ME4  goals: cells_added 294, cells_moved 0, cells_removed 0, nets_rerouted 1091
+    ME4  ir: drop/VSS 0.66757 % (at most 1), 4.67 mV at u_slice3 (451.935, 74.975)
+    ME4  figures: power_mw=345.68 setup_slack_ns=0.017422 hold_slack_ns=0.002300
+
+Bench (16 items), coverage (98.9% of lines, 98.1% of branches), mutants
+(96.7% and 85.0%, the same four survivors as release 1.1), equivalence with
+the patched synthesis, rtl, clocks, electrical, DRC and LVS pass at both
+levels.
+
+MEC2: project checks on the final ECO tops
+------------------------------------------
+
+``make checks-eco``, ``equiv-eco``, ``check-pins-eco``, ``eco-pictures`` and
+``handoff-eco`` at ``da22331``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision A
+     - Revision B
+   * - flat timing, func SS setup / FF hold
+     - +24.7 / +0.9 ps
+     - +16.8 / +1.5 ps
+   * - drivers without parasitics
+     - 228 (196 as released, and the 32 outputs of gates left without
+       loads), none with a wire
+     - 213 (181 and 32), none with a wire
+   * - SLVT share, idle power
+     - 7.9%, 6.1%
+     - 8.8%, 5.5%
+   * - scan shift, four-state reset
+     - 17 top chains flush, reset passes
+     - the same
+   * - clock latency, SS mean
+     - 565.4 ps
+     - 537.8 ps
+   * - floorplan
+     - the slice's listed utilization row fails as in MS3; the top passes
+     - passes
+   * - equivalence with the patched RTL
+     - equivalent in 18 s
+     - equivalent in 18 s
+   * - pins
+     - no drift from release 1.1
+     - no drift from release 1.1, nor from A's ECO top
+
+The pictures doc/gemv_engine_eco_placement.png (303 cells) and
+doc/gemv_engine_revb_eco_placement.png (294) ring the new cells.
+
+CI9: a clean clone of the final ECO
+-----------------------------------
+
+``.ci/run`` on a clean clone of ``da22331`` beside the shared folder, empty
+HOME, 8 threads: 73 passed, 0 failed, in 43.7 minutes, while ME4 ran beside
+it with 12 cores. Its build gave the same ``6_final.def`` as the signed-off
+layouts for all six levels, and the same ECO netlists (md5 ``752765eb...``
+in A, ``e9591702...`` in B), byte for byte. CI took 25 minutes for release
+1.1 alone (CI7); the ECO steps and the sign-off runs beside it account for
+the rest, and no uncontended run was made.
+
+Not done: the whole ``make signoff`` with the ECO levels was not run on a
+clean checkout. The release levels' runs are MS3's, the ECO levels' ME3 and
+ME4 on one build, and CI9 rebuilt every layout from a clean clone.

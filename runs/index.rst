@@ -1023,3 +1023,69 @@ this file give the paths, causes and fixes.
      -
      -
      - eco_1.rst
+   * - ECO-A2
+     - gemv_engine_eco
+     - ECO at da22331 with no start cell removed: 303 cells added, 0 removed, 0 moved (extracted)
+     - +24.4
+     - 0
+     - +0.9
+     - 2,179
+     - 0
+     - 0
+     -
+     - eco_1.rst
+   * - ECO-B2
+     - gemv_engine_revb_eco
+     - ECO at da22331 with no start cell removed: 294 cells added, 0 removed, 0 moved (extracted)
+     - +18.0
+     - 0
+     - +2.3
+     - 1,980
+     - 0
+     - 0
+     -
+     - eco_1.rst
+   * - ME3
+     - gemv_engine_eco
+     - sign-off, SIGNOFF PASS, --record
+     - +24.0
+     - 0
+     - +0.9
+     -
+     -
+     - 0
+     -
+     - eco_1.rst
+   * - ME4
+     - gemv_engine_revb_eco
+     - sign-off, SIGNOFF PASS, --record
+     - +17.4
+     - 0
+     - +2.3
+     -
+     -
+     - 0
+     -
+     - eco_1.rst
+   * - MEC2
+     - both ECO tops
+     - project checks, equivalence and pins on the final ECO tops: all pass but the listed floorplan row
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_1.rst
+   * - CI9
+     - all
+     - CI on a clean clone of da22331: 73 passed, 0 failed, 43.7 min beside ME4; every final DEF byte for byte
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_1.rst

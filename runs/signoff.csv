@@ -25,19 +25,19 @@ gemv_engine_eco,bench_idle_start_ns,824.391
 gemv_engine_eco,bench_stream_bits_per_weight,4
 gemv_engine_eco,bench_stream_wait_cycles,266
 gemv_engine_eco,bench_weights_per_cycle,63.9
-gemv_engine_eco,cell_area_um2,7571.15
+gemv_engine_eco,cell_area_um2,7583.9
 gemv_engine_eco,core_area_um2,150623
 gemv_engine_eco,die_area_um2,150995
 gemv_engine_eco,excepted_endpoints,13827
 gemv_engine_eco,exceptions,16
-gemv_engine_eco,hold_slack_ns,0.001337
+gemv_engine_eco,hold_slack_ns,0.000943
 gemv_engine_eco,max_delays_ns,0.714
 gemv_engine_eco,period_ns,0.714
-gemv_engine_eco,power_mw,345.753
-gemv_engine_eco,setup_slack_ns,0.023639
+gemv_engine_eco,power_mw,345.754
+gemv_engine_eco,setup_slack_ns,0.024007
 gemv_engine_eco,synth_cells,25635
 gemv_engine_eco,timed_endpoints,47995
-gemv_engine_eco,wire_length_um,659795
+gemv_engine_eco,wire_length_um,660741
 gemv_engine_revb,bench_busy_end_ns,6661.98
 gemv_engine_revb,bench_busy_start_ns,735.696
 gemv_engine_revb,bench_idle_end_ns,1146.31
@@ -64,19 +64,19 @@ gemv_engine_revb_eco,bench_idle_start_ns,824.391
 gemv_engine_revb_eco,bench_stream_bits_per_weight,4
 gemv_engine_revb_eco,bench_stream_wait_cycles,266
 gemv_engine_revb_eco,bench_weights_per_cycle,63.9
-gemv_engine_revb_eco,cell_area_um2,7444.94
+gemv_engine_revb_eco,cell_area_um2,7459.04
 gemv_engine_revb_eco,core_area_um2,142679
 gemv_engine_revb_eco,die_area_um2,143032
 gemv_engine_revb_eco,excepted_endpoints,13827
 gemv_engine_revb_eco,exceptions,16
-gemv_engine_revb_eco,hold_slack_ns,0.001198
+gemv_engine_revb_eco,hold_slack_ns,0.002262
 gemv_engine_revb_eco,max_delays_ns,0.714
 gemv_engine_revb_eco,period_ns,0.714
-gemv_engine_revb_eco,power_mw,345.682
-gemv_engine_revb_eco,setup_slack_ns,0.016822
+gemv_engine_revb_eco,power_mw,345.684
+gemv_engine_revb_eco,setup_slack_ns,0.017403
 gemv_engine_revb_eco,synth_cells,25635
 gemv_engine_revb_eco,timed_endpoints,47995
-gemv_engine_revb_eco,wire_length_um,630852
+gemv_engine_revb_eco,wire_length_um,631623
 gemv_slice,bench_busy_end_ns,6661.98
 gemv_slice,bench_busy_start_ns,735.696
 gemv_slice,bench_idle_end_ns,1146.31
