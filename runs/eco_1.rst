@@ -280,8 +280,8 @@ Weaknesses, listed and not mended:
 CI8: a clean clone of the first ECO
 -----------------------------------
 
-``.ci/run`` on a clean clone of ``6c17978`` beside the project's shared
-folder, with an empty HOME and 8 threads: 75 passed, 0 failed, in 41.5
+``.ci/run`` on a clean clone of ``6c17978`` in the
+work folder, with an empty HOME and 8 threads: 75 passed, 0 failed, in 41.5
 minutes, while ME2 ran beside it with 12 cores. Its build rebuilt both
 revisions and both ECO tops to the same ``6_final.def`` and ``6_final.v`` as
 the layouts of ME1 and ME2, byte for byte (md5 of the ECO netlists
@@ -429,7 +429,7 @@ doc/gemv_engine_revb_eco_placement.png (294) ring the new cells.
 CI9: a clean clone of the final ECO
 -----------------------------------
 
-``.ci/run`` on a clean clone of ``da22331`` beside the shared folder, empty
+``.ci/run`` on a clean clone of ``da22331`` in the work folder, empty
 HOME, 8 threads: 73 passed, 0 failed, in 43.7 minutes, while ME4 ran beside
 it with 12 cores. Its build gave the same ``6_final.def`` as the signed-off
 layouts for all six levels, and the same ECO netlists (md5 ``752765eb...``
