@@ -66,7 +66,7 @@ eco-synth: $(BUILD)/gemv_engine_eco/1_synth.v
 # ECO ON THE ROUTED TOPS
 # $(1) ECO level, $(2) its release level, $(3) revision, $(4) slice level
 ECO_LIBERTY := $(shell FLOW_HOME=$(FLOW_HOME) tclsh flow/gemv_engine/eco_liberty.tcl 2>/dev/null)
-ECO_SCRIPTS := flow/gemv_engine/eco_change.tcl flow/gemv_engine/eco_repair.tcl flow/gemv_engine/eco_route.tcl flow/gemv_engine/eco.tcl \
+ECO_SCRIPTS := flow/gemv_engine/eco_change.tcl flow/gemv_engine/eco_repair.tcl flow/gemv_engine/eco_route.tcl \
 	flow/gemv_engine/eco_final.tcl flow/gemv_engine/setup.tcl flow/gemv_engine/revb.tcl
 
 define eco_level

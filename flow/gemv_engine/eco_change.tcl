@@ -163,11 +163,6 @@ foreach item [dict get $patch reconnections] {
 # The gates of the old read multiplexer that the new one replaces stay where
 # they are, since no start cell may move or go; they drive nothing now.
 set unloaded [llength [dict get $patch unloaded]]
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-        odb::dbNet_destroy $net
-    }
-}
 puts "eco: [llength $added] cells added, $unloaded start gates left without loads"
 
 # PLACES
@@ -189,30 +184,39 @@ proc net_pin_centres {net skip} {
     return $points
 }
 
+# Centre of the placed pins on an instance's signal nets, leaving out those of
+# the instances given, or nothing if none is left
+proc pin_centre {inst skip} {
+    set points {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        lappend points {*}[net_pin_centres $net $skip]
+    }
+    if {![llength $points]} {
+        return {}
+    }
+    set x 0
+    set y 0
+    foreach point $points {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+    }
+    list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
 set waiting $added
-set placed {}
 for {set pass 0} {$pass < 8 && [llength $waiting]} {incr pass} {
     set unplaced {}
     foreach inst $waiting {
-        set points {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-                continue
-            }
-            lappend points {*}[net_pin_centres $net $waiting]
-        }
-        if {![llength $points]} {
+        set centre [pin_centre $inst $waiting]
+        if {![llength $centre]} {
             lappend unplaced $inst
             continue
         }
-        set x 0
-        set y 0
-        foreach point $points {
-            incr x [lindex $point 0]
-            incr y [lindex $point 1]
-        }
-        $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+        $inst setLocation {*}$centre
         $inst setPlacementStatus PLACED
     }
     set waiting $unplaced
@@ -225,21 +229,7 @@ if {[llength $waiting]} {
 # included, a few times over, which draws each cone together.
 for {set pass 0} {$pass < 12} {incr pass} {
     foreach inst $added {
-        set points {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-                continue
-            }
-            lappend points {*}[net_pin_centres $net [list $inst]]
-        }
-        set x 0
-        set y 0
-        foreach point $points {
-            incr x [lindex $point 0]
-            incr y [lindex $point 1]
-        }
-        $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+        $inst setLocation {*}[pin_centre $inst [list $inst]]
     }
 }
 
