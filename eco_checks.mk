@@ -56,7 +56,21 @@ endef
 
 $(foreach level,$(ECO_TOP_A) $(ECO_TOP_B),$(eval $(call eco_picture,$(level))))
 
-eco-pictures: $(PICTURE_DIR)/$(ECO_TOP_A)_placement.png $(PICTURE_DIR)/$(ECO_TOP_B)_placement.png
+# Picture of each routed ECO top, drawn as the release tops' are
+define eco_layout_picture
+$(PICTURE_DIR)/$(1).png: $(BUILD)/$(1)/6_final.odb flow/lib/picture.tcl flow/lib/palette.py
+	@mkdir -p $(BUILD)/$(1)/logs $(PICTURE_DIR)
+	DESIGN=gemv_engine MACROS="$(MACROS_gemv_engine)" BLOCK_LEFS="$(BLOCK_LEFS_$(ECO_RELEASE_$(1)))" \
+	PICTURE_DEF=$(abspath $(BUILD)/$(1)/6_final.def) PICTURE_PNG=$$(abspath $$@) PICTURE_RESOLUTION=0.22 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl \
+	  > $(BUILD)/$(1)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
+	PICTURE_PNG=$$(abspath $$@) PICTURE_WIDTH=$(PICTURE_WIDTH_gemv_engine) klayout -zz -r flow/lib/palette.py
+endef
+
+$(foreach level,$(ECO_TOP_A) $(ECO_TOP_B),$(eval $(call eco_layout_picture,$(level))))
+
+eco-pictures: $(PICTURE_DIR)/$(ECO_TOP_A)_placement.png $(PICTURE_DIR)/$(ECO_TOP_B)_placement.png \
+	$(PICTURE_DIR)/$(ECO_TOP_A).png $(PICTURE_DIR)/$(ECO_TOP_B).png
 
 # BAD INPUTS
 # Each addition must fail where its input is missing or wrong, for the reason given.
