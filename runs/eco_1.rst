@@ -55,7 +55,7 @@ the register two cycles after it), so the bench did not change with it.
 ECO trials on the layout
 ------------------------
 
-The first whole sign-off of revision A's ECO top (``--only
+The first sign-off run of revision A's ECO top (run D1, ``--only
 logic,timing,layout,decks``) passed all but two checks, each mended at its
 cause before the runs below:
 
@@ -71,7 +71,7 @@ cause before the runs below:
   register now stands beside the nearest register on a leaf with room
   (``job_abort_q[2]``, 191 um from the port's buffer), on that leaf.
 
-A first repair stage with a hold margin of +1 ps put 1,221 hold buffers into
+A first repair stage (run H1) with a hold margin of +1 ps put 1,221 hold buffers into
 revision A, because any margin of zero or more pads every end that holds
 narrowly. It now repairs at -0.5 ps and pads the few ends under 1 ps with one
 buffer each, as the release's own ECO rounds do.
@@ -440,3 +440,9 @@ the rest, and no uncontended run was made.
 Not done: the whole ``make signoff`` with the ECO levels was not run on a
 clean checkout. The release levels' runs are MS3's, the ECO levels' ME3 and
 ME4 on one build, and CI9 rebuilt every layout from a clean clone.
+
+After these runs the change stage was tidied (one procedure for the pin
+centres, no empty-net sweep): both ECO tops rebuild at the release commit to
+the signed-off ``6_final.def``, ``6_final.v`` and scan chains byte for byte.
+The routed pictures doc/gemv_engine_eco.png and doc/gemv_engine_revb_eco.png
+are drawn from those layouts.

@@ -1089,3 +1089,58 @@ this file give the paths, causes and fixes.
      -
      -
      - eco_1.rst
+   * - D1
+     - gemv_engine_eco
+     - first sign-off run of ECO-A, --only logic,timing,layout,decks: 20 passed, clocks and electrical failed (sampling register's clock leaf, slew on a reused start net)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_1.rst
+   * - H1
+     - gemv_engine_eco
+     - repair with a +1 ps hold margin: 1,221 hold buffers, stopped and replaced by -0.5 ps with a 1 ps floor
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_1.rst
+   * - F1
+     - gemv_engine_eco
+     - sign-off at a66bdac stopped after frozen failed: one start cell shifted one site by the resizer
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_1.rst
+   * - TB1
+     - gemv_engine_eco
+     - bench, coverage and mutants of the patched copy, default draw and seed 2: caught as in release 1.1
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_1.rst
+   * - CI9a
+     - all
+     - CI on a clean clone of d5da4a2, stopped after 5 minutes for the change that keeps every start cell
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_1.rst
