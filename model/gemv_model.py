@@ -19,6 +19,10 @@ BAD_SEGMENT = 5
 STATUS_DONE = 0x2
 STATUS_ERROR = 0x4
 
+REG_STREAM_WAIT = 9
+STREAM_WAIT_LIMIT = 0xFFFFFFFF
+STREAM_WAIT_LAG = 2
+
 
 class JobError(Exception):
     def __init__(self, cause, beat, reason):
@@ -409,6 +413,65 @@ def partial_segments(stream, before):
             segments[dest].append(segment)
             current[dest] = None
     return segments
+
+
+# STREAM_WAIT
+
+class StreamWait:
+    """Register 9 as reads see it, one clk cycle at a time.
+
+    A cycle counts when BUSY is 1 and w_tvalid is 0. A read in cycle n
+    returns the cycles counted since the last accepted START or core reset
+    up to cycle n - 2. The register reset is not an input, since it leaves
+    the count alone.
+    """
+
+    def __init__(self):
+        self.total = 0
+        self.delayed = [0] * STREAM_WAIT_LAG  # totals of the last cycles, oldest first
+
+    def step(self, busy, valid, start=False, reset=False):
+        """Take one cycle. start: START accepted in it. Returns what a read in it returns."""
+        if start or reset:
+            self.total = 0
+            self.delayed = [0] * STREAM_WAIT_LAG
+        read = self.delayed[0]
+        if not (start or reset) and busy and not valid:
+            self.total = min(self.total + 1, STREAM_WAIT_LIMIT)
+        self.delayed = self.delayed[1:] + [self.total]
+        return read
+
+    def advance(self, busy, valid, cycles):
+        """Take many cycles alike, with no START or reset among them."""
+        if cycles <= 0:
+            return
+        step = 1 if busy and not valid else 0
+        totals = [min(self.total + step * (cycles - back), STREAM_WAIT_LIMIT) for back in range(STREAM_WAIT_LAG - 1, -1, -1)]
+        self.delayed = (self.delayed + totals)[-STREAM_WAIT_LAG:]
+        self.total = totals[-1]
+
+    def final(self):
+        """What every read returns from the second cycle after the job ends."""
+        return self.total
+
+
+def stream_wait_reads(busy, valid, starts=(), resets=()):
+    """STREAM_WAIT for a read in each cycle of a trace.
+
+    busy and valid give BUSY and w_tvalid cycle by cycle, starts the cycles in
+    which a START was accepted and resets those in which the core was in
+    reset. Rejected STARTs and the register reset have no input, since they
+    leave the count alone.
+    """
+    register = StreamWait()
+    starts = set(starts)
+    resets = set(resets)
+    return [register.step(b, v, n in starts, n in resets) for n, (b, v) in enumerate(zip(busy, valid))]
+
+
+def job_busy(accepted, ended, cycles):
+    """BUSY cycle by cycle for one job: from the cycle after START is accepted through the cycle in which it ends."""
+    return [1 if accepted < n <= ended else 0 for n in range(cycles)]
 
 
 # COMMAND LINE

@@ -285,5 +285,77 @@ class StreamTest(unittest.TestCase):
             self.assertEqual((outcome.accepted, outcome.status), (False, 0x204))
 
 
+class StreamWaitTest(unittest.TestCase):
+    def test_lag_of_two_cycles(self):
+        busy = gemv_model.job_busy(2, 9, 14)
+        reads = gemv_model.stream_wait_reads(busy, [0] * 14, starts=[2])
+        self.assertEqual(reads, [0, 0, 0, 0, 0, 1, 2, 3, 4, 5, 6, 7, 7, 7])
+
+    def test_offered_beats_are_not_counted(self):
+        busy = gemv_model.job_busy(0, 10, 14)
+        valid = [1, 1, 1, 0, 0, 1, 1, 0, 1, 1, 0, 0, 0, 0]
+        reads = gemv_model.stream_wait_reads(busy, valid, starts=[0])
+        self.assertEqual(reads[-1], 4)
+        self.assertEqual(reads[5], 1)
+
+    def test_read_at_the_end_of_a_job(self):
+        ended = 20
+        busy = gemv_model.job_busy(3, ended, 30)
+        reads = gemv_model.stream_wait_reads(busy, [0] * 30, starts=[3])
+        final = ended - 3
+        self.assertEqual(reads[ended], final - 2)
+        self.assertEqual(reads[ended + 1], final - 1)
+        self.assertEqual(reads[ended + 2:], [final] * (30 - ended - 2))
+
+    def test_start_clears(self):
+        busy = gemv_model.job_busy(0, 6, 20)
+        busy = [max(a, b) for a, b in zip(busy, gemv_model.job_busy(10, 14, 20))]
+        reads = gemv_model.stream_wait_reads(busy, [0] * 20, starts=[0, 10])
+        self.assertEqual(reads[9], 6)
+        self.assertEqual(reads[10:13], [0, 0, 0])
+        self.assertEqual(reads[13], 1)
+        self.assertEqual(reads[19], 4)
+
+    def test_abort_and_start_in_one_cycle(self):
+        busy = [1] * 12
+        reads = gemv_model.stream_wait_reads(busy, [0] * 12, starts=[0, 6])
+        self.assertEqual(reads[6], 0)
+        self.assertEqual(reads[11], 3)
+
+    def test_rejected_start_changes_nothing(self):
+        busy = gemv_model.job_busy(0, 5, 12)
+        reads = gemv_model.stream_wait_reads(busy, [0] * 12, starts=[0])
+        self.assertEqual(reads[7:], [5] * 5)
+
+    def test_core_reset_drops_the_count(self):
+        busy = gemv_model.job_busy(0, 9, 16)
+        for cycle in range(6, 10):
+            busy[cycle] = 0
+        reads = gemv_model.stream_wait_reads(busy, [0] * 16, starts=[0], resets=range(5, 10))
+        self.assertEqual(reads[5], 0)
+        self.assertEqual(reads[10:], [0] * 6)
+
+    def test_stop_at_the_limit(self):
+        register = gemv_model.StreamWait()
+        register.step(0, 0, start=True)
+        register.advance(1, 0, gemv_model.STREAM_WAIT_LIMIT - 3)
+        reads = [register.step(1, 0) for _ in range(6)]
+        limit = gemv_model.STREAM_WAIT_LIMIT
+        self.assertEqual(reads, [limit - 4, limit - 3, limit - 2, limit - 1, limit, limit])
+        register.advance(1, 0, 1000)
+        self.assertEqual(register.final(), limit)
+        self.assertEqual(register.step(0, 0, start=True), 0)
+        self.assertEqual(register.final(), 0)
+
+    def test_advance_matches_steps(self):
+        stepped = gemv_model.StreamWait()
+        jumped = gemv_model.StreamWait()
+        for busy, valid, cycles in ((1, 0, 7), (1, 1, 3), (0, 0, 1), (1, 0, 1), (1, 0, 2)):
+            for _ in range(cycles):
+                stepped.step(busy, valid)
+            jumped.advance(busy, valid, cycles)
+            self.assertEqual((stepped.total, stepped.delayed), (jumped.total, jumped.delayed))
+
+
 if __name__ == "__main__":
     unittest.main()

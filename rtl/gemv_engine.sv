@@ -156,7 +156,8 @@ module gemv_engine (
     .status_error  (status_error),
     .status_cause  (status_cause),
     .mac_update    (mac_update),
-    .mac_value     (mac_value)
+    .mac_value     (mac_value),
+    .stream_valid  (w_tvalid)
   );
 
   // JOB CONTROL

@@ -4,3 +4,4 @@
 +libext+.sv+.v
 tb/gemv_engine_tb.sv
 tb/root_gate_check.sv
+tb/stream_wait_check.sv
