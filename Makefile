@@ -272,13 +272,12 @@ clean:
 	rm -rf $(foreach level,$(ALL_LEVELS),$(BUILD)/$(level))
 
 # SIGN-OFF
-# Every level of both revisions to GDS, the late change on both tops, then the
-# sign-off command on each level, one run at a time, slices before their
-# engines, and the project's own checks of both revisions, release and ECO
-# tops. A level or check that fails does not stop the others; the target fails
-# at the end if any did, and build/signoff/summary.txt lists each.
+# Every level of both revisions to GDS, then the sign-off command on each level,
+# one run at a time, slices before their engines, and the project's own checks
+# of both revisions. A level or check that fails does not stop the others; the
+# target fails at the end if any did, and build/signoff/summary.txt lists each.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_LEVELS ?= gemv_slice gemv_engine gemv_engine_eco gemv_slice_revb gemv_engine_revb gemv_engine_revb_eco
+SIGNOFF_LEVELS ?= gemv_slice gemv_engine gemv_slice_revb gemv_engine_revb
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 signoff_step = { $(2) > $(BUILD)/signoff/$(1).log 2>&1 && echo "PASS $(1)" || echo "FAIL $(1)"; } | tee -a $(SIGNOFF_SUMMARY)
 
@@ -290,8 +289,6 @@ signoff:
 	@$(call signoff_step,build_revision_b,$(MAKE) all REVISION=B)
 	@$(call signoff_step,views_revision_a,$(MAKE) handoff REVISION=A)
 	@$(call signoff_step,views_revision_b,$(MAKE) handoff REVISION=B)
-	@$(call signoff_step,build_eco,$(MAKE) eco-layout)
-	@$(call signoff_step,views_eco,$(MAKE) handoff-eco)
 	@for level in $(SIGNOFF_LEVELS); do \
 	  $(call signoff_step,signoff_$$level,signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level); \
 	  grep -h "^SIGNOFF " $(BUILD)/signoff/signoff_$$level.log | tail -1 | sed "s/^/$$level: /" | tee -a $(SIGNOFF_SUMMARY); \
@@ -301,25 +298,17 @@ signoff:
 	    $(call signoff_step,$${check}_$$revision,$(MAKE) $$check CHECK_REVISION=$$revision); \
 	  done; \
 	  $(call signoff_step,report-latency_$$revision,$(MAKE) report-latency CHECK_REVISION=$$revision); \
-	  for check in $(ECO_CHECKS); do \
-	    $(call signoff_step,$${check}_eco_$$revision,$(MAKE) $$check CHECK_ECO=1 CHECK_REVISION=$$revision); \
-	  done; \
 	done
 	@$(call signoff_step,equiv_revision_a,$(MAKE) equiv)
 	@$(call signoff_step,equiv_revision_b,$(MAKE) equiv-revb)
-	@$(call signoff_step,equiv_eco,$(MAKE) equiv-eco)
 	@$(call signoff_step,check-pins_engine,$(MAKE) check-pins)
 	@$(call signoff_step,check-pins_slice,$(MAKE) check-pins PINS_A=$(BUILD)/gemv_slice/6_final.def PINS_B=$(BUILD)/gemv_slice_revb/6_final.def)
-	@$(call signoff_step,check-pins_eco,$(MAKE) check-pins-eco)
 	@$(call signoff_step,check-bad-inputs,$(MAKE) check-bad-inputs)
-	@$(call signoff_step,check-eco-bad-inputs,$(MAKE) check-eco-bad-inputs)
 	@! grep -q "^FAIL\|: SIGNOFF \(FAIL\|OPEN\)" $(SIGNOFF_SUMMARY)
 
 # PROJECT CHECKS AND EQUIVALENCE
 include checks.mk
 include equiv.mk
 include handoff.mk
-include eco.mk
-include eco_checks.mk
 
 FORCE:

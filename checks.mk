@@ -5,16 +5,11 @@
 # The include leaves the default goal of the including Makefile as it was.
 checks_default_goal := $(.DEFAULT_GOAL)
 
-# Revision A by default; CHECK_REVISION=B checks revision B's levels. With
-# CHECK_ECO=1 the checks take that revision's top with the late change
-# (gemv_engine_eco, gemv_engine_revb_eco) on the same slice, and write to a
-# folder of their own.
+# Revision A by default; CHECK_REVISION=B checks revision B's levels.
 CHECK_REVISION ?= A
-CHECK_ECO ?=
-check_eco := $(filter 1,$(CHECK_ECO))
-CHECK_TOP_LEVEL := $(if $(filter B,$(CHECK_REVISION)),gemv_engine_revb,gemv_engine)$(if $(check_eco),_eco)
+CHECK_TOP_LEVEL := $(if $(filter B,$(CHECK_REVISION)),gemv_engine_revb,gemv_engine)
 CHECK_SLICE_LEVEL := $(if $(filter B,$(CHECK_REVISION)),gemv_slice_revb,gemv_slice)
-CHECKS := $(BUILD)/checks$(if $(check_eco),_eco)$(if $(filter B,$(CHECK_REVISION)),_revb)
+CHECKS := $(BUILD)/checks$(if $(filter B,$(CHECK_REVISION)),_revb)
 CHECK_THREADS := 2
 comma := ,
 
@@ -28,9 +23,7 @@ CHECK_STAGES := 6_final 5_route 4_cts 3_place
 newest = $(shell ls -t $(wildcard $(1)) /dev/null | grep -v '^/dev/null$$' | head -1)
 placed_stage = $(basename $(notdir $(call newest,$(foreach stage,$(or $(2),$(CHECK_STAGES)),$(BUILD)/$(1)/$(stage).odb))))
 
-# An ECO top has only its final stage, and no check falls back to its synthesis
-# netlist, which is not the one that the ECO laid out.
-CHECK_TOP_STAGE := $(call placed_stage,$(CHECK_TOP_LEVEL),$(if $(check_eco),6_final))
+CHECK_TOP_STAGE := $(call placed_stage,$(CHECK_TOP_LEVEL))
 CHECK_SLICE_STAGE := $(call placed_stage,$(CHECK_SLICE_LEVEL))
 level_file = $(if $(2),$(BUILD)/$(1)/$(2).$(3))
 early_netlist = $(call newest,$(BUILD)/$(1)/2_floorplan.v $(BUILD)/$(1)/1_synth.v)
@@ -38,7 +31,7 @@ CHECK_TOP_DEF ?= $(call level_file,$(CHECK_TOP_LEVEL),$(CHECK_TOP_STAGE),def)
 CHECK_SLICE_DEF ?= $(call level_file,$(CHECK_SLICE_LEVEL),$(CHECK_SLICE_STAGE),def)
 CHECK_TOP_DATABASE ?= $(call level_file,$(CHECK_TOP_LEVEL),$(CHECK_TOP_STAGE),odb)
 CHECK_SLICE_DATABASE ?= $(call level_file,$(CHECK_SLICE_LEVEL),$(CHECK_SLICE_STAGE),odb)
-CHECK_TOP_NETLIST ?= $(or $(call level_file,$(CHECK_TOP_LEVEL),$(CHECK_TOP_STAGE),v),$(if $(check_eco),,$(call early_netlist,$(CHECK_TOP_LEVEL))))
+CHECK_TOP_NETLIST ?= $(or $(call level_file,$(CHECK_TOP_LEVEL),$(CHECK_TOP_STAGE),v),$(call early_netlist,$(CHECK_TOP_LEVEL)))
 CHECK_SLICE_NETLIST ?= $(or $(call level_file,$(CHECK_SLICE_LEVEL),$(CHECK_SLICE_STAGE),v),$(call early_netlist,$(CHECK_SLICE_LEVEL)))
 
 # A finished level brings its own SPEF. Until then its parasitics are estimated
@@ -50,9 +43,6 @@ CHECK_ESTIMATED = $(strip $(if $(call routed,$(CHECK_TOP_DATABASE)),,gemv_engine
 CHECK_PROPAGATED = $(if $(and $(call has_tree,$(CHECK_TOP_DATABASE)),$(call has_tree,$(CHECK_SLICE_DATABASE))),1,0)
 
 need_file = @test -n "$(2)" -a -f "$(2)" || { echo "FAIL $(1): no $(3) ('$(2)')"; exit 1; }
-
-# The benches of an ECO top are the patched copies that make eco-sources writes.
-CHECK_SOURCES := $(if $(check_eco),$(BUILD)/eco/src,.)
 
 checks: check-slvt check-xprop check-scan check-flat-timing check-idle-power
 
@@ -93,10 +83,9 @@ XPROP_DIR := $(CHECKS)/xprop
 check-xprop: $(CELL_MODELS)/cells.f
 	$(call need_file,xprop,$(CHECK_TOP_NETLIST),netlist of gemv_engine)
 	$(call need_file,xprop,$(CHECK_SLICE_NETLIST),netlist of gemv_slice)
-	$(if $(check_eco),$(call need_file,xprop,$(CHECK_SOURCES)/tb/xcheck_tb.sv,patched reset bench))
 	@mkdir -p $(XPROP_DIR)
 	printf '%s\n' '--timescale 1ns/1ps' '-f $(CURDIR)/$<' $(abspath $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST)) \
-	  $(abspath $(CHECK_SOURCES)/tb/xcheck_tb.sv) > $(XPROP_DIR)/xprop.f
+	  $(CURDIR)/tb/xcheck_tb.sv > $(XPROP_DIR)/xprop.f
 	@echo "xprop: $(CHECK_TOP_NETLIST) with four copies of $(CHECK_SLICE_NETLIST)"
 	SIM_THREADS=$(CHECK_THREADS) tools/hooks/simulate.sh xcheck_tb $(XPROP_DIR)/xprop.f > $(XPROP_DIR)/xprop.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL) xprop|^xprop:' $(XPROP_DIR)/xprop.log; \
@@ -186,7 +175,7 @@ check-idle-power: $(CELL_MODELS)/cells.f $(CHECK_TOP_SPEF) $(CHECK_SLICE_SPEF)
 	$(call need_file,idle_power,$(CHECK_SLICE_NETLIST),netlist of gemv_slice)
 	python3 scripts/idle_power.py --top-netlist $(CHECK_TOP_NETLIST) --slice-netlist $(CHECK_SLICE_NETLIST) \
 	  --top-spef $(CHECK_TOP_SPEF) --slice-spef $(CHECK_SLICE_SPEF) --library $< \
-	  --layout-command "$(PNR_RUN)" --work $(CHECKS)/power --estimated "$(CHECK_ESTIMATED)"$(if $(check_eco), --sources $(CHECK_SOURCES))
+	  --layout-command "$(PNR_RUN)" --work $(CHECKS)/power --estimated "$(CHECK_ESTIMATED)"
 
 # BAD INPUTS
 # Each check must fail on its example in tests/cases/checks, for the reason given.
@@ -261,15 +250,12 @@ bad-pins:
 # Outline, pin sides, keep-outs, layers and scan chains on the placed layout of
 # each level. Utilization is judged where its limit applies: at the floorplan in
 # revision A, whose outline it sized, and on the final layout in revision B.
-# An ECO top has no placement stage of its own, so its final layout is checked.
 FLOORPLAN_STAGE := $(if $(filter B,$(CHECK_REVISION)),6_final,2_floorplan)
-FLOORPLAN_TOP_STAGE := $(if $(check_eco),6_final,3_place)
 
 .PHONY: check-floorplan
 check-floorplan:
 	@status=0; for level in $(CHECK_SLICE_LEVEL) $(CHECK_TOP_LEVEL); do \
-	  case $$level in $(CHECK_TOP_LEVEL)) stage=$(FLOORPLAN_TOP_STAGE);; *) stage=3_place;; esac; \
-	  FLOORPLAN_DEF=$(BUILD)/$$level/$$stage.def FLOORPLAN_REVISION=$(CHECK_REVISION) \
+	  FLOORPLAN_DEF=$(BUILD)/$$level/3_place.def FLOORPLAN_REVISION=$(CHECK_REVISION) \
 	  FLOORPLAN_UTILIZATION_DEF=$(BUILD)/$$level/$(FLOORPLAN_STAGE).def \
 	  FLOORPLAN_BLOCK_LEF=$(BUILD)/$(CHECK_SLICE_LEVEL)/abstract/gemv_slice.lef \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \

@@ -1,5 +1,4 @@
-.PHONY: equiv equiv-slice equiv-engine equiv-revb equiv-slice-revb equiv-engine-revb \
-	equiv-eco equiv-engine-eco equiv-engine-revb-eco
+.PHONY: equiv equiv-slice equiv-engine equiv-revb equiv-slice-revb equiv-engine-revb
 
 EQUIV := $(BUILD)/equiv
 EQUIV_THREADS ?= 3
@@ -14,24 +13,15 @@ EQUIV_NETLIST_gemv_engine ?= $(call equiv_netlist,gemv_engine)
 EQUIV_NETLIST_gemv_slice_revb ?= $(call equiv_netlist,gemv_slice_revb)
 EQUIV_NETLIST_gemv_engine_revb ?= $(call equiv_netlist,gemv_engine_revb)
 
-# An ECO level is proved on its final netlist alone.
-EQUIV_NETLIST_gemv_engine_eco ?= $(BUILD)/gemv_engine_eco/6_final.v
-EQUIV_NETLIST_gemv_engine_revb_eco ?= $(BUILD)/gemv_engine_revb_eco/6_final.v
-
 EQUIV_CLOCKS_gemv_slice := clk
 EQUIV_CLOCKS_gemv_engine := clk reg_clk
 
 # SOURCES
-# Each design is proved against its own sources under its top module. The ECO's
-# design is the patched copy that eco/design.json lists, still topped by
-# gemv_engine and built with the release top's settings. eco.mk is read after
-# this file, so the list comes from the design file here.
+# Each design is proved against its own sources under its top module.
 EQUIV_TOP_gemv_slice := gemv_slice
 EQUIV_TOP_gemv_engine := gemv_engine
-EQUIV_TOP_gemv_engine_eco := gemv_engine
 EQUIV_SOURCES_gemv_slice = $(RTL_gemv_slice)
 EQUIV_SOURCES_gemv_engine = $(RTL_gemv_engine)
-EQUIV_SOURCES_gemv_engine_eco := $(call design_files,eco/design.json)
 
 # HINTS
 # The hints come from the flow's own synthesis where it wrote them. Otherwise the
@@ -39,7 +29,6 @@ EQUIV_SOURCES_gemv_engine_eco := $(call design_files,eco/design.json)
 equiv_flow_hints = $(wildcard $(BUILD)/$(1)/hints/hints.lec)
 EQUIV_HINTS_gemv_slice ?= $(if $(call equiv_flow_hints,gemv_slice),$(BUILD)/gemv_slice/hints,$(EQUIV)/gemv_slice/synth/hints)
 EQUIV_HINTS_gemv_engine ?= $(if $(call equiv_flow_hints,gemv_engine),$(BUILD)/gemv_engine/hints,$(EQUIV)/gemv_engine/synth/hints)
-EQUIV_HINTS_gemv_engine_eco ?= $(if $(call equiv_flow_hints,gemv_engine_eco),$(BUILD)/gemv_engine_eco/hints,$(EQUIV)/gemv_engine_eco/synth/hints)
 
 # $(1) design, $(2) the level named after its top, whose settings it takes
 define equiv_rules
@@ -64,7 +53,7 @@ $(EQUIV)/$(1)/libraries.txt: flow/lib/asap7.tcl tools/equiv/libraries.tcl
 	tclsh tools/equiv/libraries.tcl $$(MACROS_$(2)) > $$@
 endef
 
-$(foreach design,$(LEVELS) gemv_engine_eco,$(eval $(call equiv_rules,$(design),$(EQUIV_TOP_$(design)))))
+$(foreach design,$(LEVELS),$(eval $(call equiv_rules,$(design),$(EQUIV_TOP_$(design)))))
 
 # PROOFS
 # The slice stands alone. The top holds the slice as a box compared at its pins,
@@ -90,9 +79,6 @@ $(eval $(call equiv_proof,gemv_slice,equiv-slice,gemv_slice))
 $(eval $(call equiv_proof,gemv_engine,equiv-engine,gemv_engine))
 $(eval $(call equiv_proof,gemv_slice_revb,equiv-slice-revb,gemv_slice))
 $(eval $(call equiv_proof,gemv_engine_revb,equiv-engine-revb,gemv_engine))
-$(eval $(call equiv_proof,gemv_engine_eco,equiv-engine-eco,gemv_engine_eco))
-$(eval $(call equiv_proof,gemv_engine_revb_eco,equiv-engine-revb-eco,gemv_engine_eco))
 
 equiv: equiv-slice equiv-engine
 equiv-revb: equiv-slice-revb equiv-engine-revb
-equiv-eco: equiv-engine-eco equiv-engine-revb-eco
