@@ -198,8 +198,8 @@ The plan put the full load at about 150 mW at TT (0.7 V), 72 mW of it in the
 Idle output
 -----------
 
-``idle`` is high when no job is running, no weight beat is held, no tile is
-being broadcast and the result drain is empty. It is synchronous to ``clk``
+``idle`` is high when no job is running and the top column has no work
+(*Interface of gemv_engine*, Idle and wake-up). It is synchronous to ``clk``
 and low during reset. The engine gates its own slices, so it meets its idle
 power limit with ``clk`` running. A chip that stops ``clk`` while ``idle`` is
 high must start it again before it offers a weight beat or an activation

@@ -142,7 +142,7 @@ asynchronous to ``clk``.
      - out
      - 1
      - clk
-     - no job running and nothing held in the engine
+     - no job running and no work in the top column (see Idle and wake-up)
    * - ``scan_en``
      - in
      - 1
@@ -217,7 +217,7 @@ one slice's buffer fill: a whole number of rounds, at most 256 chunks and at
 most 32,768 payload bits. Its chunks lie in consumption order, with
 non-decreasing offsets. Payload bit i of a segment is bit ``i mod 256`` of its
 payload beat ``i div 256``. Payload bits beyond the last payload beat read as
-zero.
+zero, past bit 32,767 too, so a chunk may run past the end of the payload.
 
 A segment is sent as header beats (``w_tuser[0]`` = 1) and payload beats
 (``w_tuser[0]`` = 0), all with ``w_tdest`` = s, and with ``w_tlast`` on its last
@@ -248,9 +248,11 @@ integer. Word w is stored in bank ``w mod 8`` at address ``w div 8``.
 
 The load pointer w starts at 0. It returns to 0 after the word ``K/4 - 1`` has
 been accepted, with K read from the COLS register at that time, and at every
-accepted START. While COLS does not hold a valid K, the pointer returns to 0
-after word 2,047. ``a_ready`` is low while a job is running, so a load can never
-change the activations of a running job.
+accepted START. If COLS is lowered while the pointer is already past word
+K/4 - 1, the pointer runs on to word 2,047 and then returns to 0. While COLS
+does not hold a valid K, the pointer returns to 0 after word 2,047.
+``a_ready`` is low while a job is running, so a load can never change the
+activations of a running job.
 
 Results
 ~~~~~~~
@@ -362,14 +364,17 @@ STATUS
 
 * BUSY is set by an accepted START and cleared when the job completes, is
   aborted or stops on an error.
-* DONE is set when a job completes, that is when its last result beat has been
-  accepted on the result drain. It is cleared by an accepted START.
+* DONE is set when a job completes, and cleared by an accepted START. A job
+  completes in the cycle after its last result beat has been accepted on the
+  result drain or, if that is later, within 16 cycles after the last beat of
+  its stream has been accepted, because it also waits for the last beat of
+  every segment.
 * ERROR is set when a job stops on an error, or when a START is rejected. It is
   cleared by an accepted START. CAUSE holds the reason of the first error
-  since then. When the table and the dimensions are both bad at START, CAUSE
-  is 1. Errors found in the same cycle keep the lowest CAUSE. The cycle in
-  which a stream error is found is free, but it is always before the job's
-  last result beat.
+  since then, so a rejected START sets it only while ERROR is 0. When the
+  table and the dimensions are both bad at START, CAUSE is 1. Errors found in
+  the same cycle keep the lowest CAUSE. The cycle in which a stream error is
+  found is free, but it is always before the job would complete.
 * ABORTED is set when an ABORT ends a running job, and cleared by an accepted
   START.
 
@@ -408,11 +413,12 @@ Normal operation
    words.
 2. The host writes START. The engine checks the table and the dimensions, and
    either starts the job (BUSY set, DONE, ERROR and ABORTED cleared, CAUSE 0)
-   or rejects it (BUSY stays 0, ERROR set with CAUSE 1 or 2, DONE cleared).
+   or rejects it (BUSY stays 0, ERROR set, DONE cleared, CAUSE as under
+   STATUS).
 3. The weight stream for the job arrives on the weight input, its first beat
    marked by ``w_tuser[1]``. It may begin before or after START.
-4. Result beats leave in ascending m. When the last is accepted, BUSY falls
-   and DONE rises.
+4. Result beats leave in ascending m. When the job completes (see STATUS),
+   BUSY falls and DONE rises.
 
 The job works from copies of ROWS, COLS and the code table taken at START.
 MAC_CYCLES counts from the first cycle in which any slice multiplies weights
@@ -478,9 +484,9 @@ busy computing.
 * A cycle is counted when BUSY is 1 in it and ``w_tvalid`` is 0, whatever
   ``w_tready`` is. BUSY is 1 from the first ``clk`` cycle after the cycle in
   which START is accepted, through the cycle in which the job ends: the cycle
-  after the one in which its last result beat is accepted on ``r_``, the
-  cycle in which an ABORT takes effect, or the cycle in which an error stops
-  it. That is the last cycle that can be counted.
+  in which it completes (see STATUS), the cycle in which an ABORT takes
+  effect, or the cycle in which an error stops it. That is the last cycle
+  that can be counted.
 * An accepted START clears it to 0. A rejected START, an ABORT while not
   BUSY, and writes to it leave it unchanged.
 * It holds its value after the job ends, whether the job completed, was
@@ -519,7 +525,12 @@ Core reset alone (``rst_n``)
 * After reset the distributor discards weight beats until one with
   ``w_tuser[1]`` = 1 arrives, and the activation load pointer is 0.
 * A register request that is pending or arrives during the core reset waits;
-  it completes after the core has left reset, against the reset values.
+  it completes after the core has left reset, against the reset values. A
+  request that the core carried out just before the reset took effect is
+  still acknowledged, at the latest at the third ``reg_clk`` edge after
+  ``rst_n`` falls and so possibly while ``rst_n`` is low, and a write it made
+  is cleared by the reset. An acknowledge after that edge is of an access
+  made after the core has left reset.
 
 Register reset alone (``reg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -548,8 +559,9 @@ An access takes about 3 ``reg_clk`` cycles and 6 ``clk`` cycles each way.
 Idle and wake-up
 ----------------
 
-``idle`` is high when no job is running, no weight beat is held in the engine,
-no tile is being broadcast and the result drain is empty.
+``idle`` is high when no job is running, the weight distributor holds no beat,
+no tile is being broadcast and the result drain is empty. Beats that the
+distributor has passed on to a slice do not hold it low.
 
 The clock of each slice is gated at its root and runs only while the slice has
 a beat, a tile or a result row pending, or work in its pipeline. A job that is

@@ -274,11 +274,14 @@ Ports
    * - ``job_done``
      - out
      - 1
-     - one-cycle pulse: the job's last row has been accepted on ``res_``
+     - one-cycle pulse: the job's last row has been accepted on ``res_`` and
+       the job's last segment has ended, after its half with ``strm_last``
    * - ``job_error``
      - out
      - 1
-     - one-cycle pulse: the slice found an error and stopped
+     - one-cycle pulse: the slice found an error and stopped. The top follows
+       every error, of any slice or of the stream, with ``job_abort`` to all
+       four slices
    * - ``job_cause``
      - out
      - 3
@@ -305,10 +308,13 @@ Port protocols
   whatever it decided one cycle before, so the ready may be registered.
 * ``tile_``: the top starts a tile only when it has seen ``tile_ready`` high
   from all four slices, and then sends its eight beats with ``tile_valid``
-  high in eight consecutive cycles. A slice that shows ``tile_ready`` keeps the
-  room until the tile has arrived, and drops ``tile_ready`` within two cycles
-  of the first beat. After a tile the top waits until it has seen every
-  slice's ``tile_ready`` again, at least 3 cycles after the last beat.
+  high in eight consecutive cycles. A tile in flight at ``job_abort`` is cut:
+  no tile beat comes in the cycle of ``job_abort`` or in the two cycles after
+  it. A slice that shows ``tile_ready`` keeps the room until the tile has
+  arrived, and drops ``tile_ready`` within two cycles of the first beat if
+  that tile takes its last free tile register. After a tile the top waits
+  until it has seen every slice's ``tile_ready`` again, at least 3 cycles
+  after the last beat.
 * ``res_``: a row moves in a cycle where ``res_valid`` and ``res_ready`` are
   high. The slice holds a row until it moves. Rows leave in ascending local
   row order.
@@ -642,7 +648,9 @@ buffers and chunk tables sit along the die edge (126 of its 139 um) with the
 fetch beside them, then come the decoders, the crossbar and MAC array, and
 the accumulator nearest the column. Each macro is turned so that its M4
 signal pins face the logic that uses them. A slice's 518 pins lie on M4
-along its column edge and take about 100 um at four tracks apart. The column
+along its column edge in six groups, 0.24 um (five tracks) from pin to pin
+and 1.92 um from group to group, so they take 517 x 0.24 + 5 x 1.92 =
+133.7 um. The column
 holds the eight banks in two rows of four, the register port and job control
 at its north end, the distributor and tile broadcast between the bank rows,
 and the result drain at its south end.
