@@ -54,7 +54,8 @@
       "+test=stalls",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=idle"
+      "+test=idle",
+      "+test=stream_wait"
     ]
   },
   "spec": "doc/spec.rst",
