@@ -162,6 +162,7 @@ module gemv_slice #(
     .clk               (core_clk),
     .clk_free          (clk),
     .clear             (clear),
+    .job_abort         (job_abort),
     .root_enable       (root_enable),
     .scan_en           (scan_en),
     .strm_valid        (strm_valid),

@@ -60,7 +60,8 @@ module slice_ctrl #(
   output logic         root_enable
 );
 
-  localparam int LANE_BITS = $clog2(LANES);
+  localparam int LANE_BITS  = $clog2(LANES);
+  localparam int BLOCK_BITS = $clog2(256 / LANES) + 1;   // holds 256 / LANES
 
   // RESET STAGE AND PORT FLOPS
   // A start acts one cycle after its port flop, which opens the root gate for
@@ -133,15 +134,17 @@ module slice_ctrl #(
   end
 
   // Rows come in whole blocks, so the chunks are blocks times groups times LANES.
-  logic [4:0] blocks;
+  logic [BLOCK_BITS-1:0] blocks;
 
-  assign blocks = 5'(rows >> LANE_BITS);
+  assign blocks = BLOCK_BITS'(rows >> LANE_BITS);
 
   always_ff @(posedge clk)
     fetch_chunks <= 17'(blocks * groups) << LANE_BITS;
 
+  // The stages are cleared by an abort, since an abort up to three cycles
+  // after job_start meets the start here and the fetch must not start after it.
   always_ff @(posedge clk) begin
-    if (!reset_stage)
+    if (clear)
       start_stage <= '0;
     else
       start_stage <= {start_stage[1:0], start_pulse};
@@ -152,16 +155,16 @@ module slice_ctrl #(
   // ROUNDS
   // Rounds run b outer and g inner. A job's first round waits for an idle
   // back end, so that no row of the previous job is still draining.
-  logic [8:0] group;
-  logic [4:0] block;
-  logic [4:0] block_last;
-  logic       rounds_left;
-  logic       first_round;
-  logic       group_last;
-  logic       done_wait;
-  logic       fetch_finished;
+  logic [8:0]            group;
+  logic [BLOCK_BITS-1:0] block;
+  logic [BLOCK_BITS-1:0] block_last;
+  logic                  rounds_left;
+  logic                  first_round;
+  logic                  group_last;
+  logic                  done_wait;
+  logic                  fetch_finished;
 
-  assign block_last = blocks - 5'd1;
+  assign block_last = blocks - 1'b1;
   assign group_last = group == groups - 9'd1;
 
   // The back end's readiness is taken one cycle late. Only a round started
@@ -190,12 +193,12 @@ module slice_ctrl #(
       group       <= '0;
       block       <= '0;
       first_round <= 1'b1;
-      rounds_left <= start_pulse;
+      rounds_left <= ~clear;
     end else if (round_start) begin
       first_round <= 1'b0;
       if (group_last) begin
         group       <= '0;
-        block       <= block + 5'd1;
+        block       <= block + 1'b1;
         rounds_left <= block != block_last;
       end else begin
         group <= group + 9'd1;
@@ -209,15 +212,15 @@ module slice_ctrl #(
   // job is reported before the job ends.
   logic done_pulse;
 
-  // A start in the same cycle as an abort is taken after it.
+  // A start that meets an abort was cancelled by it.
   always_ff @(posedge clk) begin
-    if (start_pulse) begin
-      job_active     <= 1'b1;
+    if (clear) begin
+      job_active     <= 1'b0;
       fetch_finished <= 1'b0;
       done_wait      <= 1'b0;
       done_pulse     <= 1'b0;
-    end else if (clear) begin
-      job_active     <= 1'b0;
+    end else if (start_pulse) begin
+      job_active     <= 1'b1;
       fetch_finished <= 1'b0;
       done_wait      <= 1'b0;
       done_pulse     <= 1'b0;

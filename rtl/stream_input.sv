@@ -5,6 +5,7 @@ module stream_input #(
   input  logic              clk,          // gated root clock
   input  logic              clk_free,     // ungated slice clock
   input  logic              clear,
+  input  logic              job_abort,    // slice pin, a cycle ahead of clear
   input  logic              root_enable,  // the root gate passes the edge that ends this cycle
   input  logic              scan_en,
 
@@ -46,7 +47,9 @@ module stream_input #(
   // FIFO CONTROL
   // Pointers and valid count run on the ungated clock, so a half beat is
   // taken while the root gate is closed. A pop counts only in a cycle whose
-  // edge reaches the gated logic that consumes the half.
+  // edge reaches the gated logic that consumes the half. The ready falls
+  // straight from the job_abort pin, because a half taken in the next cycle
+  // would meet the abort's clear and be lost.
   logic [POINTER-1:0] head;
   logic [POINTER-1:0] tail;
   logic [POINTER:0]   count;
@@ -71,7 +74,7 @@ module stream_input #(
       if (pop)
         head <= (head == POINTER'(DEPTH - 1)) ? '0 : head + 1'b1;
       count      <= count_next;
-      strm_ready <= count_next < (POINTER+1)'(DEPTH);
+      strm_ready <= (count_next < (POINTER+1)'(DEPTH)) & ~job_abort;
     end
   end
 

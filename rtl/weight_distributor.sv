@@ -39,6 +39,7 @@ module weight_distributor (
   logic [1:0]   held_dest;
   logic         held_header;
   logic         held_first;              // w_tuser[1]: first beat of a job
+  logic         held_new;                // accepted in the cycle before
   logic         check_last;              // copies for the set checks alone
   logic         check_header;
 
@@ -114,15 +115,17 @@ module weight_distributor (
   assign set_complete  = check_last && ((ended | (4'b0001 << held_dest)) == 4'b1111);
 
   // Against the cleared state only a job's first beat is kept, and one that is
-  // a segment's last beat without a header beat is a fault.
+  // a segment's last beat without a header beat is a fault. Only a beat taken
+  // in the stop cycle counts, since one held longer behind a full FIFO was
+  // already held at the stop and is emptied with the rest.
   logic flush_violation;
   logic flush_push;
   logic violation;
   logic push;
   logic leave;
 
-  assign flush_violation = held_valid && held_first && held_last && !held_header;
-  assign flush_push      = held_valid && held_first && !(held_last && !held_header);
+  assign flush_violation = held_valid && held_new && held_first && held_last && !held_header;
+  assign flush_push      = held_valid && held_new && held_first && !(held_last && !held_header);
 
   assign violation = flush ? flush_violation : run_violation;
   assign push      = flush ? flush_push : run_push;
@@ -232,9 +235,11 @@ module weight_distributor (
     if (!rst_n) begin
       ready_q    <= 1'b0;
       held_valid <= 1'b0;
+      held_new   <= 1'b0;
     end else begin
       ready_q    <= flush || (accept ? room_after[w_tdest] : (!stay || room_after[held_dest]));
       held_valid <= accept || stay;
+      held_new   <= accept;
     end
   end
 
@@ -290,13 +295,24 @@ module weight_distributor (
   // SLICE OUTPUT STAGES
   // strm_ready is a flop output of the slice and is used in this cycle, since a
   // registered copy would halve the rate of every slice port. A flush drops the
-  // half on offer, and the slice drops what it took, on its job_abort.
+  // half on offer, and the slice drops what it took up to its job_abort, which
+  // comes in the cycle after the flush. The stages then load nothing for three
+  // cycles while the slices clear, so that a beat kept by the flush reaches its
+  // slice whole.
   logic [3:0] second_half;
+  logic [2:0] flush_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      flush_wait <= '0;
+    else
+      flush_wait <= {flush_wait[1:0], flush};
+  end
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_output
     logic load;
 
-    assign load       = (!strm_valid[slice] || strm_ready[slice]) && (count[slice] != 3'd0);
+    assign load       = (!strm_valid[slice] || strm_ready[slice]) && (count[slice] != 3'd0) && (flush_wait == '0);
     assign pop[slice] = load && second_half[slice];
 
     always_ff @(posedge clk) begin
