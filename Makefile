@@ -304,11 +304,13 @@ signoff:
 	@$(call signoff_step,check-pins_engine,$(MAKE) check-pins)
 	@$(call signoff_step,check-pins_slice,$(MAKE) check-pins PINS_A=$(BUILD)/gemv_slice/6_final.def PINS_B=$(BUILD)/gemv_slice_revb/6_final.def)
 	@$(call signoff_step,check-bad-inputs,$(MAKE) check-bad-inputs)
+	@$(call signoff_step,benches,$(MAKE) benches)
 	@! grep -q "^FAIL\|: SIGNOFF \(FAIL\|OPEN\)" $(SIGNOFF_SUMMARY)
 
 # PROJECT CHECKS AND EQUIVALENCE
 include checks.mk
 include equiv.mk
 include handoff.mk
+include benches.mk
 
 FORCE:

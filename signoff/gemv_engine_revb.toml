@@ -71,3 +71,18 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 # in its SRAMs, so the four slices put about 300 mW on the top's grid.
 [power]
 macro_mw.gemv_slice = 75.0
+
+# EXTRA BENCHES
+# The engine around the end of a job, and register 9 from a count already at
+# its stop, which needs every flop at 1 and no reset.
+[[extra_bench]]
+top = "stop_tb"
+files = ["tb/stop_tb.sv"]
+plusargs = ["+test=error_next", "+test=abort_next", "+test=error_start"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top = "stream_wait_tb"
+files = ["tb/unit/stream_wait_tb.sv"]
+plusargs = ["+verilator+rand+reset+1 +end=done", "+verilator+rand+reset+1 +end=abort", "+verilator+rand+reset+1 +end=error"]
+timescale = "1ns/1ps"
