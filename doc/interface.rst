@@ -470,9 +470,15 @@ Requests that meet
      - handled like ABORT, except that ERROR and CAUSE are set instead of
        ABORTED
    * - ABORT, or an error, while beats of the next job are already held
-     - those beats are emptied with the rest, and the distributor discards
-       beats until the next one with ``w_tuser[1]`` = 1, so the next job's
-       stream must be sent again from its first beat after BUSY has fallen
+     - beats accepted before the job's last BUSY cycle are emptied with the
+       rest, marked or not. From that cycle on the distributor discards beats
+       until the next one with ``w_tuser[1]`` = 1, which is kept with the
+       beats after it. A beat is kept or emptied whole. The cycle in which an
+       error stops a job is free and the cycle of an ABORT is not seen at the
+       ports, so a host that had begun sending the next job's stream before
+       BUSY fell stops the sender, applies a core reset and sends the stream
+       again from its first beat. A stream begun after BUSY has been read as 0
+       is kept
 
 STREAM_WAIT
 ~~~~~~~~~~~

@@ -305,7 +305,11 @@ Port protocols
 * ``strm_``: a half beat moves in a cycle where ``strm_valid`` and
   ``strm_ready`` are high. The top holds a half until it moves. The slice
   keeps ``strm_ready`` high only while it can take the half in that cycle
-  whatever it decided one cycle before, so the ready may be registered.
+  whatever it decided one cycle before, so the ready may be registered. With
+  ``job_abort`` in cycle a, a half that moved in cycle a or before belongs to
+  the stopped job and is emptied, ``strm_ready`` is low from a + 1 to a + 3,
+  and halves that move from a + 4 on begin the next job's stream. The top
+  offers no half of the stopped job after cycle a.
 * ``tile_``: the top starts a tile only when it has seen ``tile_ready`` high
   from all four slices, and then sends its eight beats with ``tile_valid``
   high in eight consecutive cycles. A tile in flight at ``job_abort`` is cut:
@@ -318,8 +322,10 @@ Port protocols
 * ``res_``: a row moves in a cycle where ``res_valid`` and ``res_ready`` are
   high. The slice holds a row until it moves. Rows leave in ascending local
   row order.
-* ``job_abort`` may come at any time. ``job_start`` comes only when the slice
-  is not in a job.
+* ``job_abort`` may come at any time. It stops a job whose ``job_start``
+  came in the same cycle or before, and that job gives no ``job_done`` or
+  ``job_error``. ``job_start`` comes only when the slice is not in a job, which
+  it is again from the cycle after ``job_abort``.
 
 Slice internals
 ~~~~~~~~~~~~~~~
