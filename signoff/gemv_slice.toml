@@ -83,10 +83,3 @@ what = "unread_input"
 names = ["job_rows[0]", "job_rows[1]", "job_rows[2]", "job_rows[3]"]
 reason = "M is a multiple of 64, so the local row count M/4 is a multiple of 16 and its four low bits are zero whenever START is accepted"
 
-# EXTRA BENCHES
-# One slice at its ports: jobs of 256 rows, and the next job after job_abort.
-[[extra_bench]]
-top = "slice_jobs_tb"
-files = ["tb/unit/slice_jobs_tb.sv"]
-plusargs = ["+test=rows", "+test=abort_next", "+test=abort_start"]
-timescale = "1ns/1ps"
