@@ -10,8 +10,9 @@
 set slice_gap 5.952
 
 # INPUT HOLD FLOOR
-# Flat timing reads the input ports' hold paths 3.7 to 4.0 ps closer than the
-# top's own timing, so the second ECO round pads every such end that holds by less
-# than 6 ps here. A BUFx2 adds about 20 ps at SS, so ends with less setup are left.
-set eco_input_hold_floor 6.0
+# Flat timing reads the input ports' hold paths 3.7 to 4.8 ps closer than the
+# top's own timing, and the wires that the padding reroutes move other ends by up
+# to 1.5 ps, so the second ECO round pads every such end that holds by less than
+# 8 ps here. A BUFx2 adds about 20 ps at SS, so ends with less setup are left.
+set eco_input_hold_floor 8.0
 set eco_input_setup_reserve 40
