@@ -1,6 +1,10 @@
 Plan of the late change
 =======================
 
+This plan is release 1.2's (tag ``v1.2``). From release 1.3 register 9 is
+part of the RTL and every level is laid out anew, so eco.mk, eco_checks.mk,
+eco/ and the change stages in flow/gemv_engine run at that tag only.
+
 Register 9, STREAM_WAIT (doc/interface.rst), was asked for after release 1.1
 was signed off. We make it as an ECO on the routed tops of release 1.1, so that
 the slices, the outline, the pins and every placed cell of the top stay as

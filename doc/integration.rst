@@ -11,18 +11,10 @@ gemv_engine*, and the derivation of the sizes and budgets below is in
 Views
 -----
 
-Release 1.2 adds register 9, STREAM_WAIT, as a change made on the routed
-tops of release 1.1 (doc/eco_plan.rst). Its tops are the levels
-``gemv_engine_eco`` (revision A) and ``gemv_engine_revb_eco`` (revision B),
-with release 1.1's slices unchanged. They keep release 1.1's outline, pins,
-pin order and every placed cell, so a floorplan or pin map made for release
-1.1 holds for release 1.2. ``make handoff-eco`` collects their views into
-``build/handoff/revision_a_eco/`` and ``build/handoff/revision_b_eco/``.
-
-``make handoff REVISION=A`` collects the views of revision A of release 1.1
-from its routed layouts into ``build/handoff/revision_a/``, and
-``REVISION=B`` does the same for revision B in ``build/handoff/revision_b/``.
-All four folders hold the same files:
+``make handoff REVISION=A`` collects the views of revision A from its routed
+layouts into ``build/handoff/revision_a/``, and ``REVISION=B`` does the same
+for revision B in ``build/handoff/revision_b/``. Both folders hold the same
+files:
 
 =========================  ==================================================  ==================
 File                       Content                                             Corner
@@ -114,28 +106,24 @@ Clocks and budgets
 it. In scan shift both run at 100 MHz. The budgets below are the time that
 the chip may use outside the block, counted from the mean clock arrival at
 the block's port registers. The block's clock insertion delay is in its
-Liberty model. Measured on the routed layouts of release 1.1 (run MS3,
-runs/signoff_6.rst) by ``make report-latency``, one corner a session on their extracted wires and with no
-driving cell on the pin, the mean clock arrival at the top's registers after
-the ``clk`` pin is:
+Liberty model. Measured on the routed layouts of release 1.3
+(runs/release_3.rst) by ``make report-latency``, one corner a session on
+their extracted wires and with no driving cell on the pin, the mean clock
+arrival at the top's registers after the ``clk`` pin is:
 
 ========  ==========  ==========  ==========  ====================
-Revision  SS          TT          FF          spread by corner 
+Revision  SS          TT          FF          skew by corner
 ========  ==========  ==========  ==========  ====================
-A         565 ps      436 ps      364 ps      22 to 31 ps
-B         538 ps      412 ps      342 ps      29 to 50 ps
+A         586 ps      450 ps      375 ps      30 to 45 ps
+B         622 ps      483 ps      405 ps      35 to 45 ps
 ========  ==========  ==========  ==========  ====================
-
-The ECO tops of release 1.2 read the same means to within 0.4 ps
-(565.4, 436.5 and 364.2 ps in A, 537.7, 411.9 and 341.8 ps in B), since the
-change adds 38 registers to leaves of the same tree.
 
 The slices' registers are clocked with them: in the flat design their means
-lie 8 ps before to 7 ps after the top's at SS in revision A, and 7 ps before
-to 13 ps after in revision B (``make check-flat-timing``, which writes each level's
-arrival; its constraints keep the driving cell on ``clk``, which adds about 16
-ps to every figure there). A slice's own registers lie 373.9 ps (A) and 377.8
-ps (B) after its ``clk`` pin at SS. The clock enters on the north edge in both revisions.
+lie 7 ps before to 3 ps after the top's at SS in revision A, and 13 to 3 ps
+before it in revision B (``make check-flat-timing``, which writes each
+level's arrival; its constraints keep the driving cell on ``clk``, which adds
+about 16 ps to every figure there). A slice's own registers lie 393.8 ps (A)
+and 433.6 ps (B) after its ``clk`` pin at SS. The clock enters on the north edge in both revisions.
 
 =====================================  ===========================  ===================
 Ports                                  Clock                        Outside the block
@@ -222,11 +210,10 @@ is approved, and ``make check-pins`` compares their pins for drift.
 Status of the figures
 ---------------------
 
-Both levels of both revisions have been placed, routed and streamed to GDS,
-and the views of both revisions are built from those layouts by ``make
-handoff``. Release 1.1 (tag ``v1.1``) is signed off by the project's
-sign-off command at all four levels, in the ``make signoff`` run MS3
-(runs/signoff_6.rst). The figures
+Both levels of both revisions of release 1.3 have been placed, routed and
+streamed to GDS, and the views of both revisions are built from those
+layouts by ``make handoff``. Each level was signed off by the project's
+sign-off command in runs SO19 to SO22 (runs/release_3.rst). The figures
 above stand as follows.
 
 =============================================  ===============================
@@ -235,23 +222,16 @@ Figure                                         Status
 outline and pins of both revisions             from the routed layouts; the
                                                pins of the two revisions
                                                compared by ``make check-pins``
-                                               (runs/revision_b.rst)
 timing of SRAM paths                           estimate at every stage, since
                                                the SRAM views are typical only
 slice power and IR drop                        measured by sign-off on the
-                                               workload: 73.7 mW, 0.59%
-                                               (revision A, run MS3)
+                                               workload: 73.3 mW, 0.72%
+                                               (revision A, run SO19)
 block power and top IR drop                    measured by sign-off on the
                                                workload: 345.9 mW, 0.63%
-                                               (revision A, run MS3)
+                                               (revision A, run SO20)
 clock insertion delay                          measured on the routed
                                                layouts of both revisions
-                                               (run MS3, make report-latency)
+                                               (``make report-latency``)
 scan chain length                              from the stitched layouts
-revision B                                     laid out and checked by the
-                                               flow, flat timing, the pin
-                                               comparison and the project's
-                                               checks; sign-off's timing
-                                               passes at both levels,
-                                               SIGNOFF PASS in MS3
 =============================================  ===============================
