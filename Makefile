@@ -273,9 +273,10 @@ clean:
 
 # SIGN-OFF
 # Every level of both revisions to GDS, then the sign-off command on each level,
-# one run at a time, slices before their engines, and the project's own checks
-# of both revisions. A level or check that fails does not stop the others; the
-# target fails at the end if any did, and build/signoff/summary.txt lists each.
+# one run at a time, slices before their engines, its early run on each placed
+# level, and the project's own checks of both revisions. A level or check that
+# fails does not stop the others; the target fails at the end if any did, and
+# build/signoff/summary.txt lists each.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LEVELS ?= gemv_slice gemv_engine gemv_slice_revb gemv_engine_revb
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
@@ -293,6 +294,9 @@ signoff:
 	  $(call signoff_step,signoff_$$level,signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level); \
 	  grep -h "^SIGNOFF " $(BUILD)/signoff/signoff_$$level.log | tail -1 | sed "s/^/$$level: /" | tee -a $(SIGNOFF_SUMMARY); \
 	done
+	@for level in $(SIGNOFF_LEVELS); do \
+	  $(call signoff_step,early_$$level,signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/$$level/3_place.def --out $(BUILD)/signoff/$$level.early); \
+	done
 	@for revision in A B; do \
 	  for check in check-flow check-slvt check-xprop check-scan check-flat-timing check-idle-power check-floorplan; do \
 	    $(call signoff_step,$${check}_$$revision,$(MAKE) $$check CHECK_REVISION=$$revision); \
@@ -304,6 +308,7 @@ signoff:
 	@$(call signoff_step,check-pins_engine,$(MAKE) check-pins)
 	@$(call signoff_step,check-pins_slice,$(MAKE) check-pins PINS_A=$(BUILD)/gemv_slice/6_final.def PINS_B=$(BUILD)/gemv_slice_revb/6_final.def)
 	@$(call signoff_step,check-bad-inputs,$(MAKE) check-bad-inputs)
+	@$(call signoff_step,check-floorplan-bad-inputs,bash tests/check_floorplan_bad.sh)
 	@$(call signoff_step,benches,$(MAKE) benches)
 	@! grep -q "^FAIL\|: SIGNOFF \(FAIL\|OPEN\)" $(SIGNOFF_SUMMARY)
 
