@@ -1144,3 +1144,212 @@ this file give the paths, causes and fixes.
      -
      -
      - eco_1.rst
+   * - L0
+     - gemv_slice
+     - final, folded RTL before the mends
+     - +22.5
+     - 0
+     - +5.0
+     -
+     - 0
+     - 0
+     -
+     - release_3.rst
+   * - L0
+     - gemv_engine
+     - final, folded RTL before the mends
+     - +30.4
+     - 0
+     - +2.2
+     -
+     - 0
+     - 0
+     -
+     - release_3.rst
+   * - L0
+     - gemv_slice_revb
+     - final, folded RTL before the mends
+     - +18.1
+     - 0
+     - +1.5
+     -
+     - 0
+     - 0
+     -
+     - release_3.rst
+   * - L0
+     - gemv_engine_revb
+     - final, folded RTL before the mends
+     - +13.8
+     - 0
+     - +3.9
+     -
+     - 0
+     - 0
+     -
+     - release_3.rst
+   * - SO17
+     - gemv_slice
+     - sign-off of L0: every check but record passed
+     -
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - release_3.rst
+   * - L1
+     - gemv_slice
+     - final
+     - +17.8
+     - 0
+     - +4.8
+     - 1091
+     - 0
+     - 0
+     - 62.6%
+     - release_3.rst
+   * - L1
+     - gemv_engine
+     - final
+     - +9.7
+     - 0
+     - +3.2
+     - 2054
+     - 0
+     - 0
+     -
+     - release_3.rst
+   * - L1
+     - gemv_slice_revb
+     - final
+     - +9.2
+     - 0
+     - +0.4
+     - 1451
+     - 0
+     - 0
+     - 65.9%
+     - release_3.rst
+   * - L1
+     - gemv_engine_revb
+     - final; flat FF hold -0.8 ps at four input ends
+     - +11.5
+     - 0
+     - +3.1
+     - 2312
+     - 0
+     - 0
+     -
+     - release_3.rst
+   * - C1
+     - revision A
+     - project checks, equivalence and floorplan on L1: all pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_3.rst
+   * - B1
+     - gemv_engine_revb
+     - final, input hold floor 6 ps (22 ends); flat FF hold -0.5 ps
+     - +7.4
+     - 0
+     - +4.5
+     -
+     - 0
+     - 0
+     -
+     - release_3.rst
+   * - B2
+     - gemv_engine_revb
+     - final, input hold floor 8 ps (37 ends); every project check passes
+     - +7.4
+     - 0
+     - +5.6
+     -
+     - 0
+     - 0
+     -
+     - release_3.rst
+   * - SO18
+     - gemv_slice
+     - sign-off of L1: ERROR in mutants (slice_jobs_tb sets LANES), every other check passed
+     -
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - release_3.rst
+   * - SO19
+     - gemv_slice
+     - sign-off, SIGNOFF PASS, --record
+     - +16.8
+     - 0
+     - +4.7
+     -
+     -
+     - 0
+     -
+     - release_3.rst
+   * - SO20
+     - gemv_engine
+     - sign-off, SIGNOFF PASS, --record
+     - +10.3
+     - 0
+     - +3.8
+     -
+     -
+     - 0
+     -
+     - release_3.rst
+   * - SO21
+     - gemv_slice_revb
+     - sign-off, SIGNOFF PASS, --record
+     - +7.9
+     - 0
+     - +0.7
+     -
+     -
+     - 0
+     -
+     - release_3.rst
+   * - SO22
+     - gemv_engine_revb
+     - sign-off, SIGNOFF PASS, --record
+     - +7.1
+     - 0
+     - +5.6
+     -
+     -
+     - 0
+     -
+     - release_3.rst
+   * - CI10
+     - all
+     - CI on a clean clone of 6f432b4: 61 passed, 1 failed (flat timing of B1), 25.4 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_3.rst
+   * - CI11
+     - all
+     - CI on a clean clone of 0f51187: 62 passed, 0 failed, 31.7 min beside SO20 and SO21
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_3.rst
