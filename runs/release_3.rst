@@ -1,5 +1,5 @@
 Release 1.3: the stop and LANES 8 mends, laid out anew
-=====================================================
+======================================================
 
 Release 1.3 folds register 9 (STREAM_WAIT) into the RTL and mends three
 faults of the slice and the weight distributor:
