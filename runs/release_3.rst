@@ -21,6 +21,13 @@ revisions was laid out again by the flow, and the ECO levels of release 1.2
 leave the build. Their scripts and patches stay in the tree and run at tag
 ``v1.2``.
 
+Every count and width of the slice was read against LANES 8 and 16.
+``blocks``, ``block`` and ``block_last`` were the only ones too narrow:
+``fetch_chunks`` holds 17 bits, ``group`` 9, the chunk lane of chunk_fetch
+wraps at LANES - 1, the decoders' read delay stays within 6 bits, the
+crossbar's part select within its 128 bits, and ``tile_broadcast``'s 5-bit
+block would hold 32 blocks too, though the engine fixes LANES at 16.
+
 Every build is ``make final abstract REVISION=A THREADS=8`` and the same for
 revision B, on a machine where one revision builds in about 13 minutes.
 
