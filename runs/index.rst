@@ -1353,3 +1353,14 @@ this file give the paths, causes and fixes.
      -
      -
      - release_3.rst
+   * - CI12
+     - all
+     - CI on a clean clone of 7d557bf: 62 passed, 0 failed, 26.2 min, final DEFs equal the signed-off ones
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_3.rst

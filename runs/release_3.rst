@@ -178,6 +178,9 @@ revision B's flat timing at -0.5 ps, B1's layout, which CI rebuilt exactly;
 B2 followed. CI11 ran on ``0f51187``, the commit of the delivered layouts: 62 passed, 0
 failed, in 31.7 minutes beside SO20 and SO21. Its build's final DEFs of all
 four levels equal those that SO19 to SO22 signed off, byte for byte.
+CI12 ran on ``7d557bf``, with the records and ``make signoff``'s early runs,
+alone on the machine: 62 passed, 0 failed, in 26.2 minutes, with the same
+four final DEFs.
 
 Not done
 --------
