@@ -211,47 +211,12 @@ if {$eco_from ne "5_route"} {
 }
 
 # INPUT PORTS AGAINST FLAT TIMING
-# The ports' delays count from the mean clock arrival at the registers. Timed flat,
-# with the slices' registers in place of their views, that mean moves, and paths
-# from the inputs of revision B read up to 4 ps less hold than here. Where the
-# revision sets a floor for those ends, each that holds by less gets one buffer.
-proc pad_input_hold_ends {floor setup_reserve} {
-    set text [report_text report_checks -path_delay min -from [all_inputs -no_clocks] \
-        -group_path_count 10000 -endpoint_path_count 1 -slack_max $floor -format end -digits 2]
-    set block [ord::get_db_block]
-    set cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-    set padded 0
-    foreach {- name} [regexp -all -inline -line {^(\S+/\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+(?:\s+\((?:MET|VIOLATED)\))?\s*$} $text] {
-        lassign [path_delays [report_text report_checks -path_delay max -to $name -digits 2]] setup
-        if {$setup ne "" && $setup < $setup_reserve} {
-            continue
-        }
-        set slash [string last / $name]
-        set inst_name [string range $name 0 [expr {$slash - 1}]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-            continue
-        }
-        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-        set buffer [odb::dbInst_create $block $cell hold_input_$padded]
-        lassign [$inst getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block hold_input_net_$padded]
-        [$buffer findITerm A] connect [$iterm getNet]
-        [$buffer findITerm Y] connect $output
-        $iterm disconnect
-        $iterm connect $output
-        incr padded
-    }
-    puts "eco: $padded input ends that held by less than $floor ps padded with one buffer each"
-}
-
+# The ports' delays count from the mean clock arrival at the registers, which
+# moves once the slices' registers are timed flat in place of their views.
+# Where a revision sets a floor for the ends of input paths, each that holds by
+# less gets one buffer.
 if {$eco_from ne "5_route" && [info exists eco_input_hold_floor]} {
-    pad_input_hold_ends $eco_input_hold_floor $eco_input_setup_reserve
+    pad_hold_ends $eco_input_hold_floor $eco_input_setup_reserve [all_inputs -no_clocks] hold_input
 }
 
 # PORT BUFFERS

@@ -370,9 +370,11 @@ proc trim_excess_hold_buffers {hold_reserve} {
 # HOLD FLOOR
 # Hold repair with a margin of 0 or more pads every end that holds narrowly,
 # over a thousand on the slice. Ends that hold by less than the floor get one
-# buffer each in front of their pin instead, where setup can spare it.
-proc pad_hold_ends {floor setup_reserve} {
-    set text [report_text report_checks -path_delay min -group_path_count 10000 \
+# buffer each in front of their pin instead, where setup can spare it. With a
+# list of start points, only the ends of paths from them are padded.
+proc pad_hold_ends {floor setup_reserve {from {}} {prefix hold_floor}} {
+    set start [expr {[llength $from] ? [list -from $from] : {}}]
+    set text [report_text report_checks -path_delay min {*}$start -group_path_count 10000 \
         -endpoint_path_count 1 -slack_max $floor -format end -digits 2]
     set block [ord::get_db_block]
     set cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -393,11 +395,11 @@ proc pad_hold_ends {floor setup_reserve} {
         }
         set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
         set net [$iterm getNet]
-        set buffer [odb::dbInst_create $block $cell hold_floor_$padded]
+        set buffer [odb::dbInst_create $block $cell ${prefix}_$padded]
         lassign [$inst getLocation] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block hold_floor_net_$padded]
+        set output [odb::dbNet_create $block ${prefix}_net_$padded]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output
         $iterm disconnect
