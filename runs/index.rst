@@ -1364,3 +1364,25 @@ this file give the paths, causes and fixes.
      -
      -
      - release_3.rst
+   * - SL1
+     - gemv_engine_revb
+     - sign-off --only slack on L1: pass, the hold of the four input ends read 2.9 to 3.5 ps
+     - +11.2
+     - 0
+     - +2.9
+     -
+     -
+     -
+     -
+     - release_3.rst
+   * - SL2
+     - gemv_engine_revb
+     - sign-off --only slack on B1: pass, a_data[88] to load_data[0][88] at 4.3 ps
+     - +7.1
+     - 0
+     - +4.3
+     -
+     -
+     -
+     -
+     - release_3.rst

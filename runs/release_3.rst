@@ -62,7 +62,9 @@ after the request was sampled), and 0x404 after each of the five stream
 faults sent before START. ``slice_jobs_tb`` failed ``abort_next`` and
 ``abort_start`` at both lane counts and ``rows`` at LANES 8, and passed
 ``rows`` at LANES 16. On the mended RTL all 20 runs of ``make benches``
-pass, and so do the twelve runs of the engine bench.
+pass, and so do the twelve runs of the engine bench. ``make benches`` itself,
+run on a copy of the tree with the RTL before the mends, failed 9 runs and
+exited 2, the unit benches passing as before.
 
 L1: layouts of the mended RTL
 -----------------------------
@@ -142,7 +144,54 @@ SO22        gemv_engine_revb   SIGNOFF PASS, setup +7.1 ps, hold +5.6 ps
 
 Each ran with ``-j 8 --record`` (SO19 with ``-j 4``) on the layouts of L1 and
 B2, one at a time. Two partial runs (``--only slack``) of revision B's top
-gave setup +11.2 / hold +2.9 ps on L1 and +7.1 / +4.3 ps on B1.
+gave setup +11.2 / hold +2.9 ps on L1 (SL1) and +7.1 / +4.3 ps on B1 (SL2).
+
+Excerpts of each run's report (the check summary, the worst setup and hold
+item, drop, power, the rule deck and the mutant draw):
+
+SO19, ``gemv_slice``::
+
+    SIGNOFF PASS gemv_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    slack setup/func/SS: 0.016808 ns (at least 0), res_ready to u_accumulator.buffer_count[2]$_DFF_P_/D
+    slack hold/func/FF: 0.004728 ns (at least 0), job_code_symbol[32] to u_ctrl.code_symbol[32]$_DFFE_PP_/D
+    ir drop/VDD: 0.71814 % (at most 2), 5.03 mV at clkbuf_6_0__f__019692_ (172.53, 95.04)
+    ir drop/VSS: 0.64186 % (at most 2), 4.49 mV at clkbuf_leaf_38__019692_ (10.422, 107.19)
+    power total: 73.26 mW on the run test=workload, mode func, corner TT
+    drc deck: ran 258 rules
+    mutants all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+
+SO20, ``gemv_engine``::
+
+    SIGNOFF PASS gemv_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    slack setup/func/SS: 0.01027 ns (at least 0), w_tvalid to clockgate$_502/ENA
+    slack hold/func/FF: 0.003817 ns (at least 0), w_tdata[80] to u_weight_distributor.held_data[80]$_DFFE_PP_/D
+    ir drop/VDD: 0.62957 % (at most 1), 4.41 mV at u_slice2 (15.166, 74.972)
+    ir drop/VSS: 0.62314 % (at most 1), 4.36 mV at u_slice3 (476.591, 74.971)
+    power total: 345.9 mW on the run test=workload, mode func, corner TT
+    drc deck: ran 258 rules
+    mutants all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+
+SO21, ``gemv_slice_revb``::
+
+    SIGNOFF PASS gemv_slice_revb: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    slack setup/func/SS: 0.007884 ns (at least 0), res_ready to u_accumulator.buffer_count[1]$_DFF_P_/D
+    slack hold/func/FF: 0.000696 ns (at least 0), strm_header to u_input.g_slot[0].word[128]$_DFF_P_/D
+    ir drop/VDD: 0.34743 % (at most 2), 2.43 mV at clkbuf_leaf_54__019692_ (61.398, 10.8)
+    ir drop/VSS: 0.47986 % (at most 2), 3.36 mV at u_chunk_table.landing_data[0][18]$_DFFE_PP_ (10.233, 115.83)
+    power total: 73.37 mW on the run test=workload, mode func, corner TT
+    drc deck: ran 258 rules
+    mutants all: 93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent)
+
+SO22, ``gemv_engine_revb``::
+
+    SIGNOFF PASS gemv_engine_revb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    slack setup/func/SS: 0.007065 ns (at least 0), r_tready to u_result_drain.last_accepted$_DFF_P_/D
+    slack hold/func/FF: 0.005573 ns (at least 0), u_act_banks.load_data[1][115]$_DFFE_PP_/QN to u_act_banks.g_bank[7].u_sram.u_macro/wd_in[115]
+    ir drop/VDD: 0.66171 % (at most 1), 4.63 mV at u_slice2 (13.897, 74.975)
+    ir drop/VSS: 0.66757 % (at most 1), 4.67 mV at u_slice3 (451.935, 74.975)
+    power total: 345.3 mW on the run test=workload, mode func, corner TT
+    drc deck: ran 258 rules
+    mutants all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
 
 Figures of SO19 and SO20 (revision A):
 
