@@ -1386,3 +1386,14 @@ this file give the paths, causes and fixes.
      -
      -
      - release_3.rst
+   * - R1
+     - all
+     - rebuild of both revisions after the hold padding procedure was merged into the library's: every final DEF, netlist and GDS unchanged
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_3.rst

@@ -231,6 +231,14 @@ CI12 ran on ``7d557bf``, with the records and ``make signoff``'s early runs,
 alone on the machine: 62 passed, 0 failed, in 26.2 minutes, with the same
 four final DEFs.
 
+R1: the padding procedure merged
+--------------------------------
+
+Revision B's input padding first came as a copy of the library's
+``pad_hold_ends``. The library procedure now takes the start points and the
+instance prefix, and the copy is gone. Both revisions rebuilt from it to the
+same final DEF, netlist and GDS at every level.
+
 Not done
 --------
 
