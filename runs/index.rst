@@ -1397,3 +1397,14 @@ this file give the paths, causes and fixes.
      -
      -
      - release_3.rst
+   * - CI13
+     - all
+     - CI on a clean clone of a757390: 62 passed, 0 failed, 26.2 min, final DEFs equal the signed-off ones
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_3.rst

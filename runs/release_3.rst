@@ -229,7 +229,9 @@ failed, in 31.7 minutes beside SO20 and SO21. Its build's final DEFs of all
 four levels equal those that SO19 to SO22 signed off, byte for byte.
 CI12 ran on ``7d557bf``, with the records and ``make signoff``'s early runs,
 alone on the machine: 62 passed, 0 failed, in 26.2 minutes, with the same
-four final DEFs.
+four final DEFs. CI13 ran on ``a757390``, after R1 and with CI's package
+list trimmed: 62 passed, 0 failed, in 26.2 minutes alone, with the same four
+final DEFs.
 
 R1: the padding procedure merged
 --------------------------------
