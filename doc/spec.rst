@@ -655,8 +655,8 @@ fetch beside them, then come the decoders, the crossbar and MAC array, and
 the accumulator nearest the column. Each macro is turned so that its M4
 signal pins face the logic that uses them. A slice's 518 pins lie on M4
 along its column edge in six groups, 0.24 um (five tracks) from pin to pin
-and 1.92 um from group to group, so they take 517 x 0.24 + 5 x 1.92 =
-133.7 um. The column
+and 1.92 um from group to group, so they take 512 x 0.24 + 5 x 1.92 =
+132.5 um. The column
 holds the eight banks in two rows of four, the register port and job control
 at its north end, the distributor and tile broadcast between the bank rows,
 and the result drain at its south end.
