@@ -323,9 +323,11 @@ Port protocols
   high. The slice holds a row until it moves. Rows leave in ascending local
   row order.
 * ``job_abort`` may come at any time. It stops a job whose ``job_start``
-  came in the same cycle or before, and that job gives no ``job_done`` or
-  ``job_error``. ``job_start`` comes only when the slice is not in a job, which
-  it is again from the cycle after ``job_abort``.
+  came in the same cycle or before. With ``job_abort`` in cycle a, that job
+  gives no ``job_done``, ``job_error`` or ``job_mac`` after cycle a. A pulse
+  in cycle a itself was registered before the abort arrived, and the top
+  drops it. ``job_start`` comes only when the slice is not in a job, which it
+  is again from the cycle after ``job_abort``.
 
 Slice internals
 ~~~~~~~~~~~~~~~
@@ -439,6 +441,13 @@ Unit (module)           Job
 ======================  =====================================================
 
 SRAMs, clock gates and synchronizers are used only through their wrappers.
+
+The top registers ``job_start`` and ``job_abort`` on their way to the slices,
+and the slices' events on their way back. A stopped job's slices can raise
+events until ``job_abort`` reaches them two cycles after the stop, and these
+reach job control a cycle later, when an ABORT written with START has already
+begun the next job. Job control therefore drops slice events from the cycle
+after a stop until the next job's ``job_start`` has reached the slices.
 
 The distributor's input stage is ready whenever it is empty or its beat moves
 on, so only a full slice FIFO blocks the input. We size each FIFO at 4 beats

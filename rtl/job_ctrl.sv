@@ -93,6 +93,25 @@ module job_ctrl (
   assign accept = start_wait && !busy && table_ok && dims_ok;
   assign reject = start_wait && !busy && !(table_ok && dims_ok);
 
+  // SLICE EVENTS
+  // Slice events count for the running job only once its job_start has reached
+  // the slices. The top registers job_start and job_abort on their way to the
+  // slices and the slices' events on their way here, so job_start is at the
+  // slice pins one cycle after start_pulse, and an event from the slices comes
+  // here one cycle after it left them. A stopped job's slices give events up to
+  // the cycle in which job_abort reaches them, two cycles after the stop, so
+  // from the cycle after a stop to the cycle after the next start_pulse every
+  // event here is the stopped job's and is dropped.
+  logic       start_at_slices;
+  logic       events_on;
+  logic [3:0] mac_event;
+  logic [3:0] done_event;
+  logic [3:0] error_event;
+
+  assign mac_event   = events_on ? slice_mac : 4'd0;
+  assign done_event  = events_on ? slice_done : 4'd0;
+  assign error_event = events_on ? slice_error : 4'd0;
+
   // STOP AND COMPLETION
   logic [3:0] done_seen;
   logic       last_seen;
@@ -105,36 +124,40 @@ module job_ctrl (
   always_comb begin
     error_cause = stream_error ? stream_cause : 3'd7;
     for (int slice = 0; slice < 4; slice++)
-      if (slice_error[slice] && (slice_cause[3*slice +: 3] < error_cause))
+      if (error_event[slice] && (slice_cause[3*slice +: 3] < error_cause))
         error_cause = slice_cause[3*slice +: 3];
   end
 
   assign stop_abort = busy && ctrl_abort;
-  assign stop_error = busy && !ctrl_abort && ((|slice_error) || stream_error);
+  assign stop_error = busy && !ctrl_abort && ((|error_event) || stream_error);
   assign complete   = busy && !ctrl_abort && !stop_error
-                   && (&(done_seen | slice_done)) && (last_seen || drain_last);
+                   && (&(done_seen | done_event)) && (last_seen || drain_last);
 
   assign stop      = stop_abort || stop_error;
   assign busy_next = accept || (busy && !stop_abort && !stop_error && !complete);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_wait  <= 1'b0;
-      busy        <= 1'b0;
-      start_pulse <= 1'b0;
-      abort_pulse <= 1'b0;
-      done_seen   <= '0;
-      last_seen   <= 1'b0;
+      start_wait      <= 1'b0;
+      busy            <= 1'b0;
+      start_pulse     <= 1'b0;
+      abort_pulse     <= 1'b0;
+      start_at_slices <= 1'b0;
+      events_on       <= 1'b0;
+      done_seen       <= '0;
+      last_seen       <= 1'b0;
     end else begin
-      start_wait  <= ctrl_start;
-      busy        <= busy_next;
-      start_pulse <= accept;
-      abort_pulse <= stop;
+      start_wait      <= ctrl_start;
+      busy            <= busy_next;
+      start_pulse     <= accept;
+      abort_pulse     <= stop;
+      start_at_slices <= start_pulse;
+      events_on       <= busy_next && (events_on || start_at_slices);
       if (accept) begin
         done_seen <= '0;
         last_seen <= 1'b0;
       end else begin
-        done_seen <= done_seen | slice_done;
+        done_seen <= done_seen | done_event;
         last_seen <= last_seen | drain_last;
       end
     end
@@ -173,8 +196,8 @@ module job_ctrl (
   logic [15:0] mac_high;
   logic        low_full;
 
-  assign mac_update  = busy && (|slice_mac);
-  assign mac_advance = busy && (mac_seen || (|slice_mac));
+  assign mac_update  = busy && (|mac_event);
+  assign mac_advance = busy && (mac_seen || (|mac_event));
   assign mac_value   = {mac_high, mac_low};
 
   always_ff @(posedge clk) begin

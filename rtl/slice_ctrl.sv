@@ -239,7 +239,14 @@ module slice_ctrl #(
 
   // OUTPUT FLOPS
   // Pulses of the gated side are passed on only in a cycle whose edge also
-  // reaches the gated side, so each leaves exactly once.
+  // reaches the gated side, so each leaves exactly once. A job stopped by
+  // job_abort in cycle a gives no pulse from a + 1 on: the gated side's pulses
+  // can stay high until its edge at the end of a + 2, which the abort opens,
+  // so the flops take none while job_abort, abort_port or abort_hold is high.
+  logic stopping;
+
+  assign stopping = job_abort | abort_port | abort_hold;
+
   always_ff @(posedge clk_free) begin
     if (!reset_stage) begin
       job_mac   <= 1'b0;
@@ -247,9 +254,9 @@ module slice_ctrl #(
       job_error <= 1'b0;
       job_cause <= '0;
     end else begin
-      job_mac   <= mac_valid & root_enable;
-      job_done  <= done_pulse & root_enable;
-      job_error <= error_pulse & root_enable;
+      job_mac   <= mac_valid & root_enable & ~stopping;
+      job_done  <= done_pulse & root_enable & ~stopping;
+      job_error <= error_pulse & root_enable & ~stopping;
       job_cause <= error_cause;
     end
   end
