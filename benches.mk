@@ -11,8 +11,8 @@ UNIT_BENCHES := act_banks chunk_fetch gemv_slice job_ctrl mac_array reg_port res
 	table_decoder tile_broadcast weight_distributor
 
 BENCH_RUNS := \
-	$(foreach run,error_next abort_next error_start,stop_$(run):stop_tb:tb/stop.f:+test=$(run)) \
-	$(foreach lanes,16 8,$(foreach run,rows abort_next abort_start,\
+	$(foreach run,error_next abort_next error_start abort_start_error,stop_$(run):stop_tb:tb/stop.f:+test=$(run)) \
+	$(foreach lanes,16 8,$(foreach run,rows abort_next abort_start abort_done abort_error,\
 	  slice_jobs_lanes$(lanes)_$(run):slice_jobs_tb:tb/unit/slice_jobs.f:-GLANES=$(lanes)@+test=$(run))) \
 	$(foreach unit,$(UNIT_BENCHES),unit_$(unit):$(unit)_tb:$(BENCH_UNIT_LIST):tb/unit/$(unit)_tb.sv) \
 	unit_gemv_slice_lanes8_rows256:gemv_slice_tb:$(BENCH_UNIT_LIST):tb/unit/gemv_slice_tb.sv@-GLANES=8@-GROWS=256@-GGROUPS=1@-GSEGMENT_ROUNDS=8

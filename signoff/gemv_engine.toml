@@ -78,7 +78,7 @@ macro_mw.gemv_slice = 75.0
 [[extra_bench]]
 top = "stop_tb"
 files = ["tb/stop_tb.sv"]
-plusargs = ["+test=error_next", "+test=abort_next", "+test=error_start"]
+plusargs = ["+test=error_next", "+test=abort_next", "+test=error_start", "+test=abort_start_error"]
 timescale = "1ns/1ps"
 
 [[extra_bench]]

@@ -8,6 +8,8 @@ module stop_tb;
   localparam logic [7:0] REG_ROWS           = 8'd2;
   localparam logic [7:0] REG_COLS           = 8'd3;
   localparam logic [7:0] REG_CODE_COUNT_LO  = 8'd4;
+  localparam logic [7:0] REG_MAC_CYCLES     = 8'd8;
+  localparam logic [7:0] REG_STREAM_WAIT    = 8'd9;
 
   localparam logic [31:0] CTRL_START     = 32'h1;
   localparam logic [31:0] CTRL_ABORT     = 32'h2;
@@ -31,13 +33,14 @@ module stop_tb;
   int unsigned max_failures = 1;
 
   // CLOCKS AND RESETS
-  real  clk_period = 0.714;
-  real  reg_period = 5.028;   // every reg_clk edge on an even picosecond, every rising clk edge on an odd one
-  real  reg_phase  = 1.3;
-  logic clk        = 1'b0;
-  logic reg_clk    = 1'b0;
-  logic rst_n      = 1'b0;
-  logic reg_rst_n  = 1'b0;
+  real  clk_period  = 0.714;
+  real  reg_period  = 5.028;   // every reg_clk edge on an even picosecond, every rising clk edge on an odd one
+  real  reg_phase   = 1.3;
+  real  reg_stretch = 0.0;     // added once to the next low phase of reg_clk
+  logic clk         = 1'b0;
+  logic reg_clk     = 1'b0;
+  logic rst_n       = 1'b0;
+  logic reg_rst_n   = 1'b0;
 
   // ENGINE PORTS
   logic [255:0] w_tdata   = '0;
@@ -342,6 +345,33 @@ module stop_tb;
       fail($sformatf("register access to %0d: reg_ack stays high", address));
   endtask
 
+  // clk cycle that follows the reg_clk edge at which the port first sees the request
+  longint unsigned sampled_cycle = 0;
+  bit              request_seen  = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (reg_req === 1'b1 && !request_seen)
+      sampled_cycle = cycle + 1;
+    request_seen = reg_req === 1'b1;
+  end
+
+  // The next request is sampled by a rising reg_clk edge moved onto the falling clk edge before
+  // cycle target. Only the low phase ahead of that edge is stretched, by less than one reg_clk
+  // period, which an asynchronous port must take, and the two clocks then keep the same phase
+  // whatever came before. The small margin covers rounding of the real times.
+  task automatic land_at(input longint unsigned target, input string what);
+    real edge_time;
+    edge_time = real'(target - 1) * clk_period;
+    @(posedge reg_clk);
+    while ($realtime + 2.0 * reg_period <= edge_time)
+      @(posedge reg_clk);
+    if ($realtime + reg_period > edge_time + 0.0005) begin
+      fail($sformatf("%s: cycle %0d is too close for a request", what, target));
+      return;
+    end
+    reg_stretch = edge_time - $realtime - reg_period;
+  endtask
+
   task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
     logic [31:0] unused;
     reg_access(1'b1, address, data, unused);
@@ -621,6 +651,95 @@ module stop_tb;
     $display("STOP %s: %0d result beats", what, result_count);
   endtask
 
+  // ABORT AND START AROUND A STOP
+  // The first job's stream is sent whole before START, so the job stops a fixed number of cycles
+  // after its START is sampled. STREAM_WAIT of the job run alone gives that number, because no
+  // beat is offered while it is BUSY. The next job is the same matrix under the same registers.
+  longint unsigned first_busy = 0;
+  logic [31:0]     next_mac   = '0;
+
+  task automatic send_whole(input job_case job, input string what);
+    send(job.stream, 0, job.stream.size(), cycle + 1, 0);
+    wait_sent(2000, {what, ", stream before START"});
+    wait_quiet(30);
+  endtask
+
+  task automatic start_landed(input string what, output longint unsigned sampled);
+    land_at(cycle + 20, what);
+    reg_write(REG_CTRL, CTRL_START);
+    sampled = sampled_cycle;
+  endtask
+
+  task automatic measure_alone(input job_case first, input job_case next);
+    logic [31:0]     status;
+    logic [31:0]     count;
+    longint unsigned sampled;
+    string           what;
+
+    what = $sformatf("%s alone", first.name);
+    expect_results(first);
+    send_whole(first, what);
+    start_landed(what, sampled);
+    wait_end(first, JOB_LIMIT, status);
+    if (status !== first.status)
+      fail($sformatf("%s: STATUS %h, expected %h", what, status, first.status));
+    if (result_count != first.result.size() || result_wrong != 0)
+      fail($sformatf("%s: %0d result beats, %0d wrong, expected %0d", what, result_count, result_wrong, first.result.size()));
+    reg_read(REG_STREAM_WAIT, count);
+    first_busy = count;
+    $display("STOP %s: STATUS %h, BUSY for %0d cycles, START sampled in cycle %0d", what, status, first_busy, sampled);
+    wait_idle({"after ", what});
+
+    what = $sformatf("%s alone", next.name);
+    expect_results(next);
+    start_landed(what, sampled);
+    send(next.stream, 0, next.stream.size(), cycle + 1, 0);
+    finish(next, what);
+    reg_read(REG_MAC_CYCLES, next_mac);
+    if (next_mac < next.rows * next.cols / 64)
+      fail($sformatf("%s: MAC_CYCLES %0d below M * K / 64", what, next_mac));
+    $display("STOP %s: %0d result beats, MAC_CYCLES %0d", what, result_count, next_mac);
+    wait_idle({"after ", what});
+  endtask
+
+  // CTRL is written with ABORT and START together, sampled a given number of cycles after the
+  // cycle in which the first job stops when run alone. The next job's stream follows the answer.
+  task automatic abort_start(input job_case first, input job_case next, input int offset);
+    logic [31:0]     status;
+    logic [31:0]     mac;
+    longint unsigned started;
+    longint unsigned landing;
+    longint unsigned sampled;
+    string           what;
+
+    what = $sformatf("ABORT and START %0d cycles after the stop of %s", offset, first.name);
+    expect_results(first);
+    send_whole(first, what);
+    start_landed(what, started);
+    landing = longint'(started) + longint'(first_busy) + longint'(offset);
+    land_at(landing, what);
+    reg_write(REG_CTRL, CTRL_ABORT | CTRL_START);
+    sampled = sampled_cycle;
+    if (sampled != landing)
+      fail($sformatf("%s: the request was sampled before cycle %0d, not %0d", what, sampled, landing));
+    if (result_count > first.result.size() || result_wrong != 0)
+      fail($sformatf("%s: %0d result beats of %s, %0d wrong", what, result_count, first.name, result_wrong));
+
+    expect_results(next);
+    send(next.stream, 0, next.stream.size(), cycle + 1, 0);
+    wait_end(next, JOB_LIMIT, status);
+    reg_read(REG_MAC_CYCLES, mac);
+    if (status !== STATUS_DONE)
+      fail($sformatf("%s: %s ended with STATUS %h after %0d result beats, expected %h", what, next.name, status, result_count, STATUS_DONE));
+    else if (result_count != next.result.size() || result_wrong != 0)
+      fail($sformatf("%s: %s gave %0d result beats, %0d wrong, expected %0d", what, next.name, result_count, result_wrong, next.result.size()));
+    if (mac !== next_mac)
+      fail($sformatf("%s: MAC_CYCLES of %s %0d, alone %0d", what, next.name, mac, next_mac));
+    $display("STOP %s: sampled in cycle %0d, %0d after the START, %s STATUS %h, %0d result beats, MAC_CYCLES %0d",
+             what, sampled, sampled - started, next.name, status, result_count, mac);
+    wait_idle({"after ", what});
+  endtask
+
   // TESTS
   task automatic test_error_next();
     for (int gap = 1; gap <= 10; gap++)
@@ -645,6 +764,19 @@ module stop_tb;
     end
   endtask
 
+  // The first job's fault lies in set 1, so it is found while set 0 is being multiplied.
+  task automatic test_abort_start_error();
+    job_case first;
+    job_case next;
+    read_case("err_offset_set1", first);
+    read_case("m64_k128_sets", next);
+    configure(first);
+    load_activations(first);
+    measure_alone(first, next);
+    for (int offset = -36; offset <= 15; offset++)
+      abort_start(first, next, offset);
+  endtask
+
   // MAIN
   initial begin
     string text;
@@ -661,7 +793,15 @@ module stop_tb;
       forever #(clk_period / 2.0) clk = ~clk;
       begin
         #(reg_phase);
-        forever #(reg_period / 2.0) reg_clk = ~reg_clk;
+        forever begin
+          #(reg_period / 2.0);
+          reg_clk = 1'b1;
+          #(reg_period / 2.0);
+          reg_clk = 1'b0;
+          if (reg_stretch > 0.0)
+            #(reg_stretch);
+          reg_stretch = 0.0;
+        end
       end
     join_none
 
@@ -674,13 +814,14 @@ module stop_tb;
     wait_idle("after reset");
 
     case (test_name)
-      "error_next":  test_error_next();
-      "abort_next":  test_abort_next();
-      "error_start": test_error_start();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "error_next":        test_error_next();
+      "abort_next":        test_abort_next();
+      "error_start":       test_error_start();
+      "abort_start_error": test_abort_start_error();
+      default:             fail($sformatf("unknown test %s", test_name));
     endcase
 
-    if (test_name != "error_start")
+    if (test_name == "error_next" || test_name == "abort_next")
       $display("STOP next job kept %0d times, emptied %0d times", kept_count, emptied_count);
     wait_quiet(20);
     end_run();

@@ -226,6 +226,13 @@ module slice_jobs_tb #(
   int unsigned     error_count   = 0;
   int unsigned     done_before   = 0;    // counts when the current job's rows were set
   int unsigned     errors_before = 0;
+  longint unsigned row_at        = 0;    // cycle of the last row taken
+  longint unsigned done_at       = 0;
+  longint unsigned error_at      = 0;
+  longint unsigned mac_after     = 0;    // first pulses after the planned abort, 0 if none
+  longint unsigned done_after    = 0;
+  longint unsigned error_after   = 0;
+  int unsigned     rows_at_done  = 0;
 
   // PLANNED PULSES
   longint unsigned start_at = 0;
@@ -261,8 +268,13 @@ module slice_jobs_tb #(
       end
     end
 
-    // tiles
-    if (tile_beat >= 0) begin
+    // tiles, cut ahead of job_abort as the top does
+    if (abort_at == cycle + 1) begin
+      tile_queue.delete();
+      tile_beat   = -1;
+      tile_gap    = 0;
+      tile_valid <= 1'b0;
+    end else if (tile_beat >= 0) begin
       tile_beat++;
       if (tile_beat == 8) begin
         tile_beat  = -1;
@@ -305,12 +317,28 @@ module slice_jobs_tb #(
         void'(expected.pop_front());
       end
       rows_seen++;
+      row_at = cycle;
     end
-    if (job_done === 1'b1)
+    if (job_done === 1'b1) begin
       done_count++;
+      done_at = cycle;
+    end
     if (job_error === 1'b1) begin
       error_cause = job_cause;
       error_count++;
+      error_at = cycle;
+    end
+
+    // first pulses after job_abort
+    if (abort_at != 0 && cycle > abort_at) begin
+      if (job_mac === 1'b1 && mac_after == 0)
+        mac_after = cycle;
+      if (job_done === 1'b1 && done_after == 0) begin
+        done_after    = cycle;
+        rows_at_done  = rows_seen;
+      end
+      if (job_error === 1'b1 && error_after == 0)
+        error_after = cycle;
     end
 
     // watchdog
@@ -512,6 +540,136 @@ module slice_jobs_tb #(
     end
   endtask
 
+  // ABORT AROUND THE END OF A JOB
+  // Each run starts from a slice reset, so that the first job's pulses come in the same cycles
+  // as in its reference run.
+  task automatic reset_slice();
+    send_half.delete();
+    send_at.delete();
+    send_mark.delete();
+    if (strm_valid === 1'b1)
+      withdraw = 1'b1;
+    tile_queue.delete();
+    expected.delete();
+    repeat (4)
+      @(negedge clk);
+    rst_n <= 1'b0;
+    repeat (6)
+      @(negedge clk);
+    rst_n <= 1'b1;
+    while (job_alive !== 1'b1 && cycle < RUN_LIMIT)
+      @(negedge clk);
+    repeat (4)
+      @(negedge clk);
+  endtask
+
+  int unsigned     first_rows   = 0;    // rows and last row of the first job before job_abort
+  longint unsigned first_row_at = 0;
+
+  // The first job's stream is sent from cycle at and the job starts at at + 20.
+  task automatic begin_first(input slice_job first, output longint unsigned started);
+    longint unsigned at;
+    reset_slice();
+    expect_rows(first);
+    at = ahead();
+    send(first, 0, first.halves.size(), at);
+    plan_start(first, at + 20);
+    wait_until(at + 20);
+    started = at + 20;
+  endtask
+
+  // job_abort in cycle a stops the first job, the next one starts in a + 1 and its stream
+  // follows from a + 4. The first job gives no pulse after cycle a, and the next one runs whole.
+  task automatic abort_then_next(input slice_job next, input longint unsigned a, input string what);
+    mac_after   = 0;
+    done_after  = 0;
+    error_after = 0;
+    abort_at    = a;
+    plan_start(next, a + 1);
+    send(next, 0, next.halves.size(), a + 4);
+    wait_until(a);
+    first_rows   = rows_seen;
+    first_row_at = row_at;
+    expect_rows(next);
+    wait_until(a + 1);
+    finish(next, what);
+    if (error_after != 0)
+      fail($sformatf("%s: job_error in cycle a + %0d", what, error_after - a));
+    if (done_after != 0 && rows_at_done != next.rows)
+      fail($sformatf("%s: job_done in cycle a + %0d after %0d rows of %s", what, done_after - a, rows_at_done, next.name));
+    if (mac_after != 0 && mac_after <= marked_moved)
+      fail($sformatf("%s: job_mac in cycle a + %0d, and the next stream began in a + %0d", what, mac_after - a, marked_moved - a));
+  endtask
+
+  // A job of 16 rows ends in a reference run, then job_abort comes a given number of cycles
+  // after the cycle that follows its last row, from before its last row to after its job_done.
+  task automatic test_abort_done();
+    slice_job        first;
+    slice_job        next;
+    longint unsigned started;
+    longint unsigned last_row;
+    longint unsigned done;
+    string           what;
+
+    read_job(small_a_name(), "small_a", 1, first);
+    read_job(small_a_name(), "small_a", 3, next);
+    begin_first(first, started);
+    finish(first, "reference");
+    last_row = row_at - started;
+    done     = done_at - started;
+    $display("JOBS %s alone: last row in cycle %0d after job_start, job_done in %0d", first.name, last_row, done);
+
+    for (int offset = -8; offset <= int'(done - last_row) + 6; offset++) begin
+      what = $sformatf("job_abort %0d cycles after the cycle that follows the last row", offset);
+      begin_first(first, started);
+      queue_tiles(first);
+      abort_then_next(next, started + last_row + 1 + longint'(offset), what);
+      if (offset >= 0 && (first_rows != first.rows || first_row_at != started + last_row))
+        fail($sformatf("%s: %0d rows of %s, the last in cycle %0d after job_start, not %0d as alone", what, first_rows,
+                       first.name, first_row_at - started, last_row));
+      $display("JOBS %s: %0d rows of %s, the first job_mac after job_abort in a + %0d", what, rows_seen, next.name,
+               longint'(mac_after) - longint'(abort_at));
+    end
+  endtask
+
+  // The faulty job's job_error comes in cycle E of a reference run, and job_abort in E - 6 to E.
+  task automatic test_abort_error();
+    slice_job        first;
+    slice_job        next;
+    longint unsigned started;
+    longint unsigned error_cycle;
+    longint unsigned first_errors;
+    string           what;
+
+    read_job("err_offset_set1", "m64_k128_sets", 2, first);
+    read_job(small_a_name(), "small_a", 0, next);
+    begin_first(first, started);
+    queue_tiles(first);
+    first_errors = error_count;
+    while (error_count == first_errors && cycle - started < JOB_LIMIT)
+      @(negedge clk);
+    if (error_count == first_errors) begin
+      fail($sformatf("reference: %s gave no job_error", first.name));
+      return;
+    end
+    if (error_cause !== 3'd4)
+      fail($sformatf("reference: %s stopped with CAUSE %0d, expected 4", first.name, error_cause));
+    error_cycle = error_at - started;
+    abort_quietly(ahead());
+    $display("JOBS %s alone: job_error in cycle %0d after job_start, CAUSE %0d", first.name, error_cycle, error_cause);
+
+    for (int offset = -6; offset <= 0; offset++) begin
+      what = $sformatf("job_abort in E %0d", offset);
+      begin_first(first, started);
+      queue_tiles(first);
+      abort_then_next(next, started + error_cycle + longint'(offset), what);
+      if (offset == 0 && error_at != started + error_cycle)
+        fail($sformatf("%s: job_error of %s in cycle %0d after job_start, not %0d as alone", what, first.name,
+                       error_at - started, error_cycle));
+      $display("JOBS %s: %0d rows of %s", what, rows_seen, next.name);
+    end
+  endtask
+
   // MAIN
   initial begin
     string text;
@@ -541,6 +699,8 @@ module slice_jobs_tb #(
       "rows":        test_rows();
       "abort_next":  test_abort_next();
       "abort_start": test_abort_start();
+      "abort_done":  test_abort_done();
+      "abort_error": test_abort_error();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

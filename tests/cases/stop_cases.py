@@ -160,6 +160,41 @@ def case_small_a_lanes8():
                    "small_a", stream, 0)
 
 
+# ERROR AGAINST ABORT AND START
+# The first 128 columns of m64_k8192 in two 2-round sets, once as they are
+# and once with two header entries of set 1 swapped, so that the faulty job
+# has multiplied set 0 when the fault is found.
+
+def cut_k128(name, purpose, edit, cause):
+    meta, act_words, outcome, words = decoded("m64_k8192")
+    rows, columns = meta[0], 128
+    weights = [row[:columns] for row in outcome.weights]
+    scales = [row[:columns // 32] for row in outcome.scales]
+    sets = packer.build_sets(weights, scales, rows, columns, words, [2, 2])
+    if edit is not None:
+        edit(sets)
+    case = Case(name, purpose, rows, columns)
+    case.registers = tuple(meta[2:6])
+    case.act_words = act_words[:columns // 4]
+    case.stream = packer.stream_words(sets)
+    case.expect_cause = cause
+    return case
+
+
+def case_m64_k128_sets():
+    return cut_k128("m64_k128_sets", "The first 128 columns of m64_k8192 in two sets of 2 rounds (M = 64, K = 128).",
+                    None, 0)
+
+
+def case_err_offset_set1():
+    def swap(sets):
+        offsets = sets[1][2].offsets
+        offsets[5], offsets[6] = offsets[6], offsets[5]
+
+    return cut_k128("err_offset_set1", "m64_k128_sets with header entries 5 and 6 of slice 2 swapped in set 1, so the job stops with OFFSET_BEHIND after set 0 has been multiplied (M = 64, K = 128).",
+                    swap, gemv_model.OFFSET_BEHIND)
+
+
 CASES = [
     (case_err_next_set, 16, None),
     (case_err_set_early, 16, None),
@@ -169,6 +204,8 @@ CASES = [
     (case_err_unequal_round, 16, None),
     (case_k32_m1024_sets, 16, "k32_m1024"),
     (case_small_a_lanes8, 8, "small_a"),
+    (case_m64_k128_sets, 16, None),
+    (case_err_offset_set1, 16, None),
 ]
 
 
