@@ -1408,3 +1408,124 @@ this file give the paths, causes and fixes.
      -
      -
      - release_3.rst
+   * - L2
+     - gemv_slice
+     - final
+     - +4.9
+     - 0
+     - +4.6
+     - 1249
+     - 0
+     - 0
+     - 62.7%
+     - release_4.rst
+   * - L2
+     - gemv_engine
+     - final
+     - +6.0
+     - 0
+     - +2.1
+     - 2196
+     - 0
+     - 0
+     -
+     - release_4.rst
+   * - L2
+     - gemv_slice_revb
+     - final
+     - +2.5
+     - 0
+     - +3.6
+     - 941
+     - 0
+     - 0
+     - 65.9%
+     - release_4.rst
+   * - L2
+     - gemv_engine_revb
+     - final, input hold floor 8 ps
+     - +27.6
+     - 0
+     - +1.9
+     - 2127
+     - 0
+     - 0
+     -
+     - release_4.rst
+   * - C2
+     - revision A
+     - project checks, equivalence and floorplan on L2: all pass but the slice's floorplan utilization, 60.04% (pending)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_4.rst
+   * - C3
+     - revision B
+     - project checks, equivalence, floorplan and pins on L2: all pass
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_4.rst
+   * - SO23
+     - gemv_slice
+     - sign-off, SIGNOFF PASS, --record
+     - +4.1
+     - 0
+     - +4.6
+     -
+     -
+     - 0
+     -
+     - release_4.rst
+   * - SO24
+     - gemv_engine
+     - sign-off, SIGNOFF PASS, --record
+     - +7.3
+     - 0
+     - +2.1
+     -
+     -
+     - 0
+     -
+     - release_4.rst
+   * - SO25
+     - gemv_slice_revb
+     - sign-off, SIGNOFF PASS, --record
+     - +3.5
+     - 0
+     - +3.7
+     -
+     -
+     - 0
+     -
+     - release_4.rst
+   * - SO26
+     - gemv_engine_revb
+     - sign-off, SIGNOFF PASS, --record
+     - +27.5
+     - 0
+     - +2.0
+     -
+     -
+     - 0
+     -
+     - release_4.rst
+   * - CI14
+     - all
+     - CI on a clean clone of 1340275: 62 passed, 0 failed, 18.6 min, final DEFs equal the signed-off ones
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_4.rst

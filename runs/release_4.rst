@@ -108,6 +108,7 @@ Run         Level              Outcome
 SO23        gemv_slice         SIGNOFF PASS, setup +4.1 ps, hold +4.6 ps
 SO24        gemv_engine        SIGNOFF PASS, setup +7.3 ps, hold +2.1 ps
 SO25        gemv_slice_revb    SIGNOFF PASS, setup +3.5 ps, hold +3.7 ps
+SO26        gemv_engine_revb   SIGNOFF PASS, setup +27.5 ps, hold +2.0 ps
 ==========  =================  ==========================================
 
 Each ran with ``--record`` (SO23 with ``-j 6`` beside the revision B build,
@@ -146,6 +147,17 @@ SO25, ``gemv_slice_revb``::
     drc deck: ran 258 rules
     mutants all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
 
+SO26, ``gemv_engine_revb``::
+
+    SIGNOFF PASS gemv_engine_revb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    slack setup/func/SS: 0.027459 ns (at least 0), w_tvalid to clockgate$_499/ENA
+    slack hold/func/FF: 0.002009 ns (at least 0), u_act_banks.load_data[0][24]$_DFFE_PP_/QN to u_act_banks.g_bank[3].u_sram.u_macro/wd_in[24]
+    ir drop/VDD: 0.66171 % (at most 1), 4.63 mV at u_slice2 (13.897, 74.975)
+    ir drop/VSS: 0.66757 % (at most 1), 4.67 mV at u_slice3 (451.935, 74.975)
+    power total: 345.4 mW on the run test=workload, mode func, corner TT
+    drc deck: ran 258 rules
+    mutants all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+
 Figures of SO23 and SO24 (revision A):
 
 * Coverage: 99.2% of lines and 99.0% of branches at the top with the extra
@@ -155,6 +167,11 @@ Figures of SO23 and SO24 (revision A):
 * Throughput: 63.9 weights a cycle on the workload, STREAM_WAIT 266 cycles.
 * Every engine run passes, and its wake-up assertion (a beat offered while
   idle is accepted within 4 cycles) never fired.
+
+Figures of SO25 and SO26 (revision B): IR drop of the slice 0.33% (VDD)
+and 0.60% (VSS), of the top 0.66% and 0.67%; power 73.8 mW a slice and
+345.4 mW the block; mutants as in revision A, from the same RTL, with the
+same survivors.
 
 Survivors, listed and not answered by a new test:
 
@@ -166,6 +183,17 @@ Survivors, listed and not answered by a new test:
   ``weight_distributor.sv:171`` ``flush_push`` stuck at 0 in the branch for a
   kept beat that ends a segment; ``chunk_fetch.sv:173`` a constant of the
   clear branch.
+
+CI
+--
+
+CI14 ran ``.ci/run`` on a clean clone of ``1340275`` with an empty HOME,
+alone on the machine: 62 passed, 0 failed, in 18.6 minutes. The slice's
+floorplan check failed its utilization item, which passed as the row of
+signoff/pending. The build's final DEFs of all four levels equal those that
+SO23 to SO26 signed off, byte for byte. A first attempt ran with the
+environment cleared as well as HOME, and stopped at synthesis without the
+kit's path; it is not counted.
 
 Not done
 --------

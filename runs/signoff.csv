@@ -46,19 +46,19 @@ gemv_engine_revb,bench_idle_start_ns,824.391
 gemv_engine_revb,bench_stream_bits_per_weight,4
 gemv_engine_revb,bench_stream_wait_cycles,266
 gemv_engine_revb,bench_weights_per_cycle,63.9
-gemv_engine_revb,cell_area_um2,7505.59
+gemv_engine_revb,cell_area_um2,7444.23
 gemv_engine_revb,core_area_um2,142679
 gemv_engine_revb,die_area_um2,143032
-gemv_engine_revb,excepted_endpoints,13831
+gemv_engine_revb,excepted_endpoints,13833
 gemv_engine_revb,exceptions,16
-gemv_engine_revb,hold_slack_ns,0.005573
+gemv_engine_revb,hold_slack_ns,0.002009
 gemv_engine_revb,max_delays_ns,0.714
 gemv_engine_revb,period_ns,0.714
-gemv_engine_revb,power_mw,345.334
-gemv_engine_revb,setup_slack_ns,0.007065
-gemv_engine_revb,synth_cells,25585
-gemv_engine_revb,timed_endpoints,48007
-gemv_engine_revb,wire_length_um,634828
+gemv_engine_revb,power_mw,345.359
+gemv_engine_revb,setup_slack_ns,0.027459
+gemv_engine_revb,synth_cells,25591
+gemv_engine_revb,timed_endpoints,48013
+gemv_engine_revb,wire_length_um,631637
 gemv_engine_revb_eco,bench_busy_end_ns,6707.67
 gemv_engine_revb_eco,bench_busy_start_ns,735.696
 gemv_engine_revb_eco,bench_idle_end_ns,1186.55
