@@ -1518,6 +1518,17 @@ this file give the paths, causes and fixes.
      - 0
      -
      - release_4.rst
+   * - CI14a
+     - all
+     - CI on a clean clone of 1340275 with the whole environment cleared: stopped at synthesis without the kit's path (not a CI condition), not counted
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_4.rst
    * - CI14
      - all
      - CI on a clean clone of 1340275: 62 passed, 0 failed, 18.6 min, final DEFs equal the signed-off ones

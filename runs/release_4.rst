@@ -52,7 +52,8 @@ L2: layouts of the fixed RTL
 
 ``make all REVISION=A THREADS=8`` took 14.1 minutes and the same for
 revision B 12.7 minutes. Every level routed with no violation and no
-overflow:
+overflow. The pictures of all four levels in doc/ are drawn from these
+layouts (``make picture`` for revision B after its build):
 
 ==================  =======  =========  ======  ==============  ===========
 Level               Cells    WNS (ps)   Hold    Hold buffers    Utilization
@@ -191,9 +192,9 @@ CI14 ran ``.ci/run`` on a clean clone of ``1340275`` with an empty HOME,
 alone on the machine: 62 passed, 0 failed, in 18.6 minutes. The slice's
 floorplan check failed its utilization item, which passed as the row of
 signoff/pending. The build's final DEFs of all four levels equal those that
-SO23 to SO26 signed off, byte for byte. A first attempt ran with the
-environment cleared as well as HOME, and stopped at synthesis without the
-kit's path; it is not counted.
+SO23 to SO26 signed off, byte for byte. A first attempt (CI14a) ran with
+the environment cleared as well as HOME, and stopped at synthesis without
+the kit's path; it is not counted.
 
 Not done
 --------
